@@ -1,0 +1,69 @@
+{
+  "top": "pcl_lookup",
+  "files": [
+    "rtl/pcl_sram_2048x64.sv",
+    "rtl/pcl_clock_gate.sv",
+    "rtl/pcl_sync.sv",
+    "rtl/pcl_reset_sync.sv",
+    "rtl/pcl_bus_stage.sv",
+    "rtl/pcl_key_builder.sv",
+    "rtl/pcl_lookup_engine.sv",
+    "rtl/pcl_lookup.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 11.428,
+      "target_ns": 11.428
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "pcl_tb",
+    "files": [
+      "rtl/pcl_sram_1024x64.sv",
+      "rtl/pcl_sram_512x64.sv",
+      "rtl/pcl_frame.sv",
+      "rtl/pcl_cmd_fifo.sv",
+      "rtl/pcl_apb_regs.sv",
+      "rtl/pcl_write_engine.sv",
+      "rtl/pcl_resolve.sv",
+      "rtl/pcl_top.sv",
+      "tb/pcl_model.sv",
+      "tb/pcl_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_lookup0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/pcl_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/lookup/config.mk",
+    "sdc": [
+      "flow/lookup/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
