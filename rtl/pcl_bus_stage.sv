@@ -8,7 +8,9 @@ module pcl_bus_stage (
   output logic [31:0]  out_ctrl
 );
 
-  logic gated_clk;
+  logic        gated_clk;
+  logic        valid_q;
+  logic [31:1] ctrl_q;
 
   pcl_clock_gate u_gate (
     .clk         (clk),
@@ -20,12 +22,14 @@ module pcl_bus_stage (
   // The valid flop stays ungated and without reset: behind the gate it
   // would keep its 1 after a single word and repeat that word.
   always_ff @(posedge clk) begin
-    out_ctrl[0] <= in_ctrl[0];
+    valid_q <= in_ctrl[0];
   end
 
   always_ff @(posedge gated_clk) begin
-    out_ctrl[31:1] <= in_ctrl[31:1];
+    ctrl_q <= in_ctrl[31:1];
     out_data <= in_data;
   end
+
+  assign out_ctrl = {ctrl_q, valid_q};
 
 endmodule
