@@ -1,6 +1,6 @@
 // Collects header beats into a byte window and extracts the five-tuple key.
 module pcl_key_builder #(
-  parameter int WINDOW_BYTES = 64
+  parameter int WINDOW_BYTES = 96
 ) (
   input  logic         clk,
   input  logic         rst_n,

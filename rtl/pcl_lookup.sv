@@ -1,6 +1,6 @@
 // Lookup partition with its key builder, lookup engine, three table macros and one write-bus stage.
 module pcl_lookup #(
-  parameter int WINDOW_BYTES = 64
+  parameter int WINDOW_BYTES = 96
 ) (
   input  logic         clk,
   input  logic         rst_n,
