@@ -32,8 +32,9 @@ module pcl_apb_regs (
   localparam logic [7:0] ADDR_LOST      = 8'h10;
   localparam logic [7:0] ADDR_ACTIVE    = 8'h14;
 
-  logic        setup;
   logic        access;
+  logic        alive;
+  logic        decide;
   logic        mapped;
   logic        command_valid;
   logic        command_refused;
@@ -41,11 +42,8 @@ module pcl_apb_regs (
 
   logic [31:0] cmd_data0;
   logic [31:0] cmd_data1;
-  logic        data0_write;
-  logic        data1_write;
   logic        data0_clk;
   logic        data1_clk;
-  logic        push_pending;
 
   logic [7:0]  lost_sync;
   logic [7:0]  lost_count;
@@ -69,12 +67,12 @@ module pcl_apb_regs (
   end
 
   // DECODE
-  // Every decision is taken in the setup phase and registered, and prdata
-  // and pslverr leave from flops in the access phase. With pready tied to 1
-  // the access phase lasts exactly one cycle.
-  assign setup = psel & ~penable;
+  // Every transfer is decided in its first access cycle and ends in the next
+  // one, with pready, prdata and pslverr from flops. pready stays low while
+  // the block is in reset and in the cycle after, so a transfer that meets
+  // the reset waits instead of being lost.
   assign access = psel & penable;
-  assign pready = 1'b1;
+  assign decide = access & alive & ~pready;
 
   assign mapped = (paddr == ADDR_CMD_DATA0) | (paddr == ADDR_CMD_DATA1) | (paddr == ADDR_CMD) | (paddr == ADDR_STATUS) | (paddr == ADDR_LOST) | (paddr == ADDR_ACTIVE);
   assign command_valid = (pwdata[31:30] == 2'b10) | ((pwdata[31:30] == 2'b01) & (pwdata[20:16] <= 5'd25));
@@ -93,31 +91,29 @@ module pcl_apb_regs (
 
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
+      alive <= 1'b0;
+      pready <= 1'b0;
       prdata <= 32'd0;
       pslverr <= 1'b0;
-      push_pending <= 1'b0;
-      data0_write <= 1'b0;
-      data1_write <= 1'b0;
     end else begin
-      prdata <= (setup && !pwrite) ? read_value : 32'd0;
-      pslverr <= setup & (~mapped | (pwrite & (paddr == ADDR_CMD) & command_refused));
-      push_pending <= setup & pwrite & (paddr == ADDR_CMD) & ~command_refused;
-      data0_write <= setup & pwrite & (paddr == ADDR_CMD_DATA0);
-      data1_write <= setup & pwrite & (paddr == ADDR_CMD_DATA1);
+      alive <= 1'b1;
+      pready <= decide;
+      prdata <= (decide && !pwrite) ? read_value : 32'd0;
+      pslverr <= decide & (~mapped | (pwrite & (paddr == ADDR_CMD) & command_refused));
     end
   end
 
   // COMMAND DATA
   pcl_clock_gate u_data0_gate (
     .clk         (pclk),
-    .enable      (data0_write & access),
+    .enable      (decide & pwrite & (paddr == ADDR_CMD_DATA0)),
     .test_enable (test_enable),
     .gclk        (data0_clk)
   );
 
   pcl_clock_gate u_data1_gate (
     .clk         (pclk),
-    .enable      (data1_write & access),
+    .enable      (decide & pwrite & (paddr == ADDR_CMD_DATA1)),
     .test_enable (test_enable),
     .gclk        (data1_clk)
   );
@@ -140,7 +136,7 @@ module pcl_apb_regs (
 
   // COMMAND PUSH
   // Entry layout: op, bank, tenant, table, word, data.
-  assign push = push_pending & access;
+  assign push = decide & pwrite & (paddr == ADDR_CMD) & ~command_refused;
   assign push_data = {pwdata[31:30], pwdata[28], pwdata[26:24], pwdata[20:16], pwdata[5:0], cmd_data1, cmd_data0};
 
 endmodule

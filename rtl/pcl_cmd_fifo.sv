@@ -58,6 +58,7 @@ module pcl_cmd_fifo (
   logic        apb_reset_seen;
   logic        not_empty;
   logic [2:0]  flush_target;   // write pointer as seen during the last APB reset
+  logic [2:0]  discard_target;
   logic        flush_armed;
   logic        discard;
   logic        advance;
@@ -147,7 +148,10 @@ module pcl_cmd_fifo (
     end
   end
 
-  assign flush = apb_reset_seen | (flush_armed & (read_gray != flush_target));
+  // The register lags by one cycle, so the first cycle of a reset takes the
+  // synchronized pointer itself. A stale target would discard a full turn.
+  assign discard_target = apb_reset_seen ? write_gray_sync : flush_target;
+  assign flush = apb_reset_seen | (flush_armed & (read_gray != discard_target));
 
   always_ff @(posedge clk) begin
     flush_armed <= flush;
@@ -160,7 +164,7 @@ module pcl_cmd_fifo (
     if (!core_rst_n) begin
       discard = ~apb_reset_seen & not_empty;
     end else begin
-      discard = flush & ~engine_busy & (read_gray != flush_target);
+      discard = flush & ~engine_busy & (read_gray != discard_target);
     end
   end
 

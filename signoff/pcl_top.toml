@@ -1,0 +1,36 @@
+include = "signoff/pcl_top.limits.toml"
+design = "designs/pcl_top.json"
+
+[files]
+synth = "build/top/results/ihp-sg13g2/pcl_top/base/1_2_yosys.v"
+odb = "build/top/results/ihp-sg13g2/pcl_top/base/6_final.odb"
+gds = "build/top/results/ihp-sg13g2/pcl_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/top/shift.sdc"]
+
+# HARDENED PARTITION
+[[macro]]
+name = "pcl_lookup"
+lef = "build/lookup/results/ihp-sg13g2/pcl_lookup/base/pcl_lookup.lef"
+gds = "build/lookup/results/ihp-sg13g2/pcl_lookup/base/6_final.gds"
+lib = { slow = "build/lookup/results/ihp-sg13g2/pcl_lookup/base/pcl_lookup_slow.lib", typical = "build/lookup/results/ihp-sg13g2/pcl_lookup/base/pcl_lookup_typ.lib", fast = "build/lookup/results/ihp-sg13g2/pcl_lookup/base/pcl_lookup_fast.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "both reset pins are sampled by two-flop synchronizers in each clock that uses them"
