@@ -6,6 +6,16 @@ synth = "build/lookup/results/ihp-sg13g2/pcl_lookup/base/1_2_yosys.v"
 odb = "build/lookup/results/ihp-sg13g2/pcl_lookup/base/6_final.odb"
 gds = "build/lookup/results/ihp-sg13g2/pcl_lookup/base/6_final.gds"
 
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
+# The top's tables, for the testbench around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
 [[mode]]
 name = "func"
 sdc = ["flow/lookup/func.sdc"]

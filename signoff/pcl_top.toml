@@ -14,6 +14,16 @@ sdc = ["flow/top/func.sdc"]
 name = "shift"
 sdc = ["flow/top/shift.sdc"]
 
+# KIT MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
+
 # HARDENED PARTITION
 [[macro]]
 name = "pcl_lookup"
