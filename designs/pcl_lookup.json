@@ -43,7 +43,16 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_lookup0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=alignment",
+      "+test=rebuild",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=both_reset",
+      "+test=crossing",
+      "+test=bus",
+      "+test=window",
+      "+test=tags"
     ]
   },
   "spec": "doc/specification.rst",
