@@ -1,0 +1,188 @@
+==========================
+Port budgets of pcl_lookup
+==========================
+
+``pcl_lookup`` is placed four times in a row under the north edge of the die,
+and one constraint set serves all four instances: ``flow/lookup/func.sdc`` for
+the functional mode and ``flow/lookup/shift.sdc`` for scan shift. Both take
+their figures from ``flow/lookup/budgets.tcl``. A budget is the external delay
+of a port group, in ns, counted from the mean clock arrival at the partition's
+registers (``at_mean_arrival clk``, which becomes a reference pin once the
+tree is built). Every minimum delay is 0.
+
+We derive each figure for the outer instances, ``u_lookup0`` and
+``u_lookup3``, which lie farthest from the shared tables and the write engine
+at mid-spine. This is the first version of the record. It is revised once,
+from the first flat timing, and the record then gives each port's figures
+before and after.
+
+
+Budgets
+=======
+
+===============================================  =====  ============  =============
+ports                                            dir    ``func``      ``shift``
+===============================================  =====  ============  =============
+``hdr_*`` but ``hdr_ready``                      in     5.0           16.4
+``hdr_ready``                                    out    5.0           16.4
+``frame_start``, ``bank_sel``, ``wr_*``          in     5.8           16.4
+``lk_*``                                         out    6.4           16.4
+``pbw_in_data``, ``pbw_in_ctrl``                 in     5.6           19.9
+``pbw_out_data``, ``pbw_out_ctrl``               out    5.6           19.9
+``scan_en``, ``test_mode``                       in     4.971         held at 1
+``scan_in``                                      in     5.9           20.2
+``scan_out``                                     out    5.9           20.2
+``rst_n``                                        in     5.8, bounded  16.4, bounded
+===============================================  =====  ============  =============
+
+The clock is 11.428 ns in ``func`` and 40 ns in ``shift``, with 0.35 ns of
+setup uncertainty. Inputs are driven by ``sg13g2_buf_4`` and outputs load
+10 fF.
+
+
+Routes outside the partition
+============================
+
+Three routes outside the partition enter the figures. We estimate them at the
+slow corner with ``scripts/wire_estimate.tcl``, which times a repeated wire
+with the platform's wire model (2.07 ohm/um, 0.173 fF/um), the slow Liberty
+and a 5% late derate::
+
+    openroad -exit -no_init scripts/wire_estimate.tcl
+
+=========  ========================================  =================  =========
+length     route                                     best repeating     delay
+=========  ========================================  =================  =========
+640 um     die's south edge to the partition pins    1 x buf_8          0.230 ns
+960 um     the same, one and a half times as long    1 x buf_8          0.325 ns
+1700 um    ``scan_out`` to the next ``scan_in``      1 x buf_8          0.643 ns
+2900 um    mid-spine to an outer instance            3 x buf_8          1.231 ns
+=========  ========================================  =================  =========
+
+We budget 0.4 ns for the spine crossing, which covers a route half as long
+again as planned, and 0.7 ns for the link between neighbouring instances'
+scan pins. The facing bus pins of neighbours are 30 um apart, for which we
+take 0.02 ns. These are estimates. They are replaced by the delays measured
+on the placed top.
+
+
+Header stream and test controls
+===============================
+
+The parser adjoins the die, and the top budgets its header ports at 4.6 ns
+in and out. The partition adds the spine crossing, so ``hdr_*`` take
+4.6 + 0.4 = 5.0 ns. ``scan_en`` and ``test_mode`` come from the die's south
+edge as well and take the top's 40% of the period plus the crossing:
+0.4 x 11.428 + 0.4 = 4.971 ns.
+
+
+Shared tables and write engine
+==============================
+
+The outer instances lie about 2.9 mm of route from the shared tables and the
+write engine. The ``lk_`` outputs leave straight from registers, and the
+control inputs reach registers through a few gates, so most of each path is
+the route at the top. We split the period so that both sides keep about the
+same margin.
+
+=========================================  ============================  ============================
+                                           ``lk_*`` (6.4 ns out)         control (5.8 ns in)
+=========================================  ============================  ============================
+partition share, 11.078 less the budget    4.678                         5.278
+partition path at placement                0.61 (clock to output and     2.87 (``wr_valid`` to
+                                           port buffer)                  ``u_lookup_engine.addr_q``,
+                                                                         six gates before repair)
+partition margin                           4.1                           2.4
+top share                                  6.4                           5.8
+top path, estimate                         2.2 (route 1.23, buffers and  1.9 (clock to output 0.45,
+                                           address select 1.0, macro     route 1.23, port buffer
+                                           address setup taken as 0)     0.25)
+top margin                                 4.2                           3.9
+=========================================  ============================  ============================
+
+The address setup of ``RM_IHPSG13_1P_512x64_c2_bm_bist`` is negative over the
+whole slow table, so we take it as 0. The address select at the top is an
+estimate of four gates at the slow corner.
+
+
+Write bus
+=========
+
+A bus word crosses from the stage of one instance to the stage of the next:
+clock to output and 785 um over B in the first, 30 um between them, and
+785 um over A to the register in the second. The budgets at the two ends must
+cover one period, so we split ``period - 0.35 + 0.02`` evenly and round up to
+0.1 ns: 5.6 ns each way in ``func`` and 19.9 ns in ``shift``. The top's outer
+stages sit in strips at the die edges, closer than a neighbouring instance, so
+the link between instances binds. At placement the partition's paths are
+1.11 ns in and 1.34 ns out, against a share of 5.478 ns.
+
+
+Scan chains
+===========
+
+``scan_in`` of ``u_lookup0`` comes from the die's edge. ``scan_in`` of
+``u_lookup1`` to ``u_lookup3`` comes from the neighbour's ``scan_out``, one
+partition pitch (about 1.7 mm) along the spine. The chain budget is the larger
+of the top's 40% plus the crossing and the even split of that link:
+``max(0.4 x period + 0.4, (period - 0.35 + 0.7) / 2)``, rounded up to 0.1 ns,
+which is 5.9 ns in ``func`` and 20.2 ns in ``shift``.
+
+
+Reset
+=====
+
+``rst_n`` comes from the top's reset synchronizer and is sampled again by the
+partition's own two-flop synchronizer, so the partition treats it as
+asynchronous. It has the control inputs' input delay (5.8 ns), a
+``set_max_delay -ignore_clock_latency`` of one period from the port and
+``set_false_path -hold``. The bound therefore keeps the whole path from the
+top's register to the first stage within one period, and no hold check is
+made. In ``shift`` the bound is the shift period.
+
+
+Shift mode
+==========
+
+``scan_en`` and ``test_mode`` are held at 1. Every port that the top drives or
+loads takes 40% of the 40 ns period plus the spine crossing, 16.4 ns. The bus
+and the scan chain keep their even split of the longer period.
+
+
+What was checked
+================
+
+The partition side was checked on the placed database at the slow corner,
+with the placement's parasitic estimate, ideal clocks and the 5% derate
+(``make check-place-lookup``). Every group keeps at least 2.3 ns of slack:
+
+=============  ===========  ==================================================
+group          worst slack  path
+=============  ===========  ==================================================
+header in      4.042        ``hdr_valid`` to ``u_key_builder.beat_count_q``
+header out     5.399        ``u_key_builder.hdr_ready`` to ``hdr_ready``
+control in     2.409        ``wr_valid`` to ``u_lookup_engine.addr_q``
+result out     4.068        ``u_lookup_engine.lk_valid`` to ``lk_valid``
+bus in         4.373        ``pbw_in_ctrl[0]`` to ``u_bus_stage.valid_q``
+bus out        4.138        ``u_bus_stage.valid_q`` to ``pbw_out_ctrl[0]``
+test in        2.756        ``test_mode`` to a register clear
+scan in        3.923        ``scan_in[3]`` to a scan input
+scan out       4.107        a chain's last flop to ``scan_out[2]``
+reset          2.312        ``rst_n`` to a register clear
+=============  ===========  ==================================================
+
+The test and reset rows run through the reset bypass, which the flow times
+because it leaves ``test_mode`` free.
+
+Not checked yet:
+
+- The top side of every budget. Its figures above are estimates until the
+  top is placed, and the spine crossing and the neighbour link are then
+  replaced by measured delays.
+- Clock skew between the levels. The budgets count from each level's own mean
+  arrival, and the top's tree is balanced to the partition's insertion delay.
+  What is left of the skew shows only in flat timing.
+- Extracted parasitics. After the clock tree (``make cts-lookup``), with the
+  budgets read again against the tree's mean arrival, setup keeps 0.31 ns on
+  the reset bypass and more elsewhere, and hold keeps 0.05 ns at both corners
+  against zero external delay, all on the placement's estimate.

@@ -1,0 +1,72 @@
+export DESIGN_NAME = pcl_lookup
+export PLATFORM = ihp-sg13g2
+
+LOOKUP_DIR = flow/lookup
+
+# SOURCES
+LOOKUP_VERILOG ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pcl_lookup.json"))["files"]))')
+export VERILOG_FILES = $(LOOKUP_VERILOG)
+export SDC_FILE = $(LOOKUP_DIR)/func.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# MACROS
+SRAM_NAME = RM_IHPSG13_1P_2048x64_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_typ_1p20V_25C.lib
+
+# CORNERS
+# Synthesis maps against the slow corner, where the clock is specified.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+
+# CELLS
+# The platform bars sg13g2_slgcp_1, but the RTL instantiates it in pcl_clock_gate. The override keeps the
+# platform's later append from bringing it back.
+override DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+export DONT_USE_CELLS
+
+# SYNTHESIS
+export ABC_CLOCK_PERIOD_IN_PS = 11428
+export ABC_AREA = 1
+
+# FLOORPLAN
+# The outline is fixed at RTL freeze. Macro, channel, band and pin positions are derived from it in floorplan.tcl.
+# The core stops one Metal1 track (0.42 um) short of the north and south edges, so that the outer supply rails
+# and their vias stay inside the outline.
+LOOKUP_OUTLINE = 1670.40 1360.80
+export DIE_AREA = 0 0 $(LOOKUP_OUTLINE)
+export CORE_AREA = $(shell echo $(LOOKUP_OUTLINE) | awk '{ printf "0 0.42 %.2f %.2f", $$1, $$2 - 0.42 }')
+export MAKE_TRACKS = flow/common/tracks.tcl
+export FASTROUTE_TCL = $(LOOKUP_DIR)/fastroute.tcl
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(LOOKUP_DIR)/floorplan.tcl
+export TAPCELL_TCL = $(LOOKUP_DIR)/tapcell.tcl
+export PRE_PDN_TCL = $(LOOKUP_DIR)/scan_replace.tcl
+export PDN_TCL = $(LOOKUP_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(LOOKUP_DIR)/bus_ports.tcl
+export POST_GLOBAL_PLACE_TCL = $(LOOKUP_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(LOOKUP_DIR)/detail_place.tcl
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the tree's leaves too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(LOOKUP_DIR)/cts.tcl
+export LOOKUP_SDC = $(LOOKUP_DIR)/func.sdc
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PRE_GLOBAL_ROUTE_TCL = $(LOOKUP_DIR)/route_layers.tcl
+
+# REPAIR
+export HOLD_SLACK_MARGIN = 0.05
