@@ -3,7 +3,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
 .PHONY: all
-all:
+all: check-place-lookup place-top
 
 include flow/common/orfs.mk
 include flow/lookup/lookup.mk
@@ -13,20 +13,22 @@ include $(wildcard flow/top/top.mk)
 # The test command of every landing. signoff writes each run to its own folder, since a run empties its folder.
 CHECK_OUT = build/check
 LOOKUP_PLACED = build/lookup/results/ihp-sg13g2/pcl_lookup/base/3_place.odb
+TOP_PLACED = build/top/results/ihp-sg13g2/pcl_top/base/3_place.odb
 SIGNOFF_CORES ?= 4
 
 .PHONY: check check-function check-floorplan check-early
 
-check: check-function check-place-lookup check-floorplan check-early
-	@echo "check: 4 passed, 0 failed"
+check: check-function check-place-lookup place-top check-floorplan check-early
+	@echo "check: 5 passed, 0 failed"
 
 check-function:
 	signoff run signoff/pcl_lookup.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CHECK_OUT)/lookup-function
 	signoff run signoff/pcl_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CHECK_OUT)/top-function
 
 # The floorplan check must also fail on a database with SRAM C turned and a header pin moved north.
-check-floorplan: check-place-lookup
+check-floorplan: check-place-lookup place-top
 	LEVEL=lookup ODB=$(LOOKUP_PLACED) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
+	LEVEL=top ODB=$(TOP_PLACED) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 	mkdir -p $(CHECK_OUT)
 	ODB=$(LOOKUP_PLACED) BROKEN_ODB=$(CHECK_OUT)/broken_lookup.odb openroad -exit -no_init -no_splash scripts/break_floorplan.tcl
 	! LEVEL=lookup ODB=$(CHECK_OUT)/broken_lookup.odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
@@ -34,5 +36,6 @@ check-floorplan: check-place-lookup
 	grep -q '^FAIL  lookup_macros' $(CHECK_OUT)/broken_floorplan.txt
 	grep -q '^FAIL  lookup_pins' $(CHECK_OUT)/broken_floorplan.txt
 
-check-early: check-place-lookup
+check-early: check-place-lookup place-top
 	signoff run signoff/pcl_lookup.toml --early $(LOOKUP_PLACED) -j $(SIGNOFF_CORES) --out $(CHECK_OUT)/lookup-early
+	signoff run signoff/pcl_top.toml --early $(TOP_PLACED) -j $(SIGNOFF_CORES) --out $(CHECK_OUT)/top-early

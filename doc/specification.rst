@@ -540,12 +540,14 @@ The size follows from the macros (784.48 x 626.7 um each):
   their halos, and must be 50% at RTL freeze. 0.7 mm² at 50% takes about
   0.35 mm² of cells, or 15,000 cells at an average of 23 um².
 
-The write bus runs west to east on Metal5 over A and B in a band of about
-180 um. Its 288 signals take 138 um at the 0.48 um Metal5 track pitch, so the
-band leaves about a fifth of its tracks for the stage's pin access. The
-Metal5 straps over A and B keep out of the band. The bus stage sits in the
-90 um column between A and B. Its 288 flops and gates take about
-19,000 um² (estimate), about 350 um of the column height at 60% density.
+The write bus runs west to east on Metal5 over A and B in a band of 360 um,
+centred on their height. The bus stage sits in the column of about 100 um
+between A and B, and its 289 flops fill about 96 rows of that column, so the
+band is as tall as the stage. Each bit then runs level from its west pin
+through its flop to its east pin. A band of 180 um, as first planned, left
+half of the bits to climb the column, and global routing overflowed into the
+macros (see the run record of the partition's trial placement). The Metal5
+straps over A and B keep out of the band.
 
 All partition pins except the bus are on the south edge, east of C. The bus
 pins are on Metal5 on the west and east edges, inside the band.

@@ -54,3 +54,18 @@ $(LOOKUP_CTS_STAMP): | $(LOOKUP_PLACE_STAMP)
 
 clean-lookup:
 	rm -rf $(LOOKUP_WORK)
+
+# VIEWS FOR THE TOP
+# One session a corner: with several corners loaded, the fast view takes the slow clock-to-output and hides hold
+# misses at the top.
+LOOKUP_VIEWS_STAMP := $(LOOKUP_STAMPS)/views-$(call content_hash,$(LOOKUP_PLACE_INPUTS),$(LOOKUP_VERILOG))
+
+.PHONY: views-lookup
+views-lookup: $(LOOKUP_VIEWS_STAMP)
+
+$(LOOKUP_VIEWS_STAMP): | $(LOOKUP_PLACE_STAMP)
+	rm -f $(LOOKUP_STAMPS)/views-*
+	for corner in fast typ slow; do \
+	  $(call LOOKUP_ORFS,do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner) || exit 1; \
+	done
+	touch $@

@@ -1,0 +1,154 @@
+set block [ord::get_db_block]
+
+# HELPERS
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    utl::error FLW 981 "Scan stitching: port $name is missing."
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm Q]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+proc connect_input {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+proc centre {object} {
+  set box [$object getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Tie cells and buffers left without a load after rewiring are removed, back to the first cell that has one.
+proc remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq "NULL"} return
+    set upstream NULL
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set upstream [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+# SCAN FLOPS BY CLOCK
+# Chain 4 holds the core clock's flops and chain 5 the APB clock's, so that no chain crosses domains.
+set chains [dict create 4 clk 5 pclk]
+set members [dict create 4 {} 5 {}]
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
+}
+dict for {chain clock} $chains {
+  foreach cell [all_registers -clock $clock -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst findITerm SCD] ne "NULL"} {
+      dict lappend members $chain $inst
+    }
+  }
+}
+set sorted [expr {[llength [dict get $members 4]] + [llength [dict get $members 5]]}]
+if {$sorted != $scan_flops || ![llength [dict get $members 4]] || ![llength [dict get $members 5]]} {
+  utl::error FLW 982 "Scan stitching: $sorted of $scan_flops scan flops belong to one clock of the two."
+}
+
+# SCAN ENABLE
+set enable_net [port_net scan_en]
+dict for {chain flops} $members {
+  foreach inst $flops {
+    connect_input $inst SCE $enable_net
+  }
+}
+
+# CHAINS
+# Each chain starts at its scan_in pin and steps to the nearest flop left, which keeps the shift hops short. The
+# flops lie in three clusters far apart (the spine and the two bus strips), so a chain crosses the die at most
+# twice.
+dict for {chain flops} $members {
+  lassign [centre [$block findBTerm "scan_in\[$chain\]"]] x y
+  set left [lmap inst $flops { list $inst {*}[centre $inst] }]
+  set order {}
+  while {[llength $left]} {
+    set best 0
+    set best_distance Inf
+    set index 0
+    foreach entry $left {
+      set distance [expr {abs([lindex $entry 1] - $x) + abs([lindex $entry 2] - $y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+      incr index
+    }
+    lassign [lindex $left $best] inst x y
+    lappend order $inst
+    set left [lreplace $left $best $best]
+  }
+
+  # A chain never ends on the first stage of a synchronizer.
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match *.stage1* [[lindex $order $index] getName]]} break
+  }
+  set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+
+  set previous [port_net "scan_in\[$chain\]"]
+  foreach inst $order {
+    connect_input $inst SCD $previous
+    set previous [output_net $inst]
+  }
+
+  # The port buffer stays and takes the chain in place of the tie cell.
+  set out_net [port_net "scan_out\[$chain\]"]
+  set driver NULL
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "NULL" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    set old_net [[$driver findITerm A] getNet]
+    connect_input $driver A $previous
+  } else {
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set old_net $out_net
+    $bterm disconnect
+    $bterm connect $previous
+  }
+  remove_unloaded $old_net
+  utl::info FLW 983 "Scan chain $chain ([dict get $chains $chain]): [llength $order] flops,\
+    [[lindex $order 0] getName] to [[lindex $order end] getName]."
+}
