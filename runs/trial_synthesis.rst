@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Trial synthesis and the key builder window
-=========================================
+==========================================
 
 The partition was synthesized once at each window size before the flow
 existed, with Yosys (``read_slang``, ``synth``, ``dfflibmap`` and ``abc``
