@@ -54,7 +54,7 @@ port                   dir  width  clock      meaning
 ``apb_paddr``          in   8      ``pclk``   byte address
 ``apb_pwdata``         in   32     ``pclk``   write data
 ``apb_prdata``         out  32     ``pclk``   read data
-``apb_pready``         out  1      ``pclk``   always 1
+``apb_pready``         out  1      ``pclk``   ends a transfer
 ``apb_pslverr``        out  1      ``pclk``   transfer refused
 =====================  ===  =====  =========  ===============================================
 
@@ -192,9 +192,13 @@ For instance ``i`` the local phase is ``(global phase - 2i) mod 8``.
 APB registers
 =============
 
-The APB side follows APB3. ``apb_pready`` is always 1, so each transfer takes
-a setup and an access cycle. A write takes effect at the end of the access
-cycle, and ``apb_prdata`` and ``apb_pslverr`` are valid in the access cycle.
+The APB side follows APB3 with one wait state. Each transfer is decided in
+its first access cycle, and ``apb_pready`` rises in the second, together with
+``apb_prdata`` and ``apb_pslverr``, so a transfer takes three cycles. A write
+takes effect at the end of the first access cycle. ``apb_pready`` stays low
+while the APB block is in reset and in the first cycle after its reset
+synchronizer releases it, so a transfer that meets the end of a reset waits
+and is then performed.
 
 ========  =============  ======  =====  ==================================================
 address   name           access  reset  content
