@@ -8,6 +8,7 @@ all: check-place-lookup place-top
 include flow/common/orfs.mk
 include flow/lookup/lookup.mk
 include $(wildcard flow/top/top.mk)
+include scripts/sims.mk
 
 # CHECKS
 # The test command of every landing. signoff writes each run to its own folder, since a run empties its folder.
@@ -18,8 +19,8 @@ SIGNOFF_CORES ?= 4
 
 .PHONY: check check-function check-floorplan check-early
 
-check: check-function check-place-lookup place-top check-floorplan check-early
-	@echo "check: 5 passed, 0 failed"
+check: check-function check-place-lookup place-top check-floorplan check-early xcheck scan-shift
+	@echo "check: 7 passed, 0 failed"
 
 check-function:
 	signoff run signoff/pcl_lookup.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CHECK_OUT)/lookup-function
