@@ -3,8 +3,10 @@ Runs
 ====
 
 One row a run that reached a stage. Timing is setup at the slow corner
-(1.08 V, 125 C) with 5% derate and 0.35 ns uncertainty, ideal clocks and
-placement parasitics. Hold, DRC and routing are not reached yet.
+(1.08 V, 125 C) with 5% derate and 0.35 ns uncertainty. Placed runs use
+ideal clocks and placement parasitics. A routed run gives sign-off's own
+figures, with propagated clocks and extracted parasitics, and its hold is
+the worst over all corners.
 
 ==================  ==========  =========  ========  ========  =======  ========  =======  ============================
 run                 level       stage      WNS (ns)  TNS (ns)  hold     overflow  DRC      standard-cell area
@@ -12,8 +14,10 @@ run                 level       stage      WNS (ns)  TNS (ns)  hold     overflow
 trial synthesis     pcl_lookup  synthesis  n/a       n/a       n/a      n/a       n/a      128,005 um² (Yosys, typical)
 lookup trial place  pcl_lookup  3_place    +1.243    0         not run  0         not run  189,536 um², 26.3% of rows
 top trial place     pcl_top     3_place    +0.127    0         not run  0         not run  131,811 um², 2.5% of rows
+lookup first route  pcl_lookup  6_final    +1.111    0         +0.040   0         0        229,705 um² (sign-off)
 ==================  ==========  =========  ========  ========  =======  ========  =======  ============================
 
 Records: ``trial_synthesis.rst``, ``lookup_trial_place.rst``,
-``top_trial_place.rst`` and ``bench_rtl.rst`` (the testbench's first run on
-the RTL). Pictures: ``pcl_lookup_place.png`` and ``pcl_top_place.png``.
+``top_trial_place.rst``, ``lookup_first_route.rst`` and ``bench_rtl.rst``
+(the testbench's first run on the RTL). Pictures: ``pcl_lookup_place.png``,
+``pcl_top_place.png`` and ``pcl_lookup_route.png``.

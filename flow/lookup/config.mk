@@ -67,6 +67,11 @@ export LOOKUP_SDC = $(LOOKUP_DIR)/func.sdc
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(LOOKUP_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LOOKUP_DIR)/post_global_route.tcl
+
+# FILL
+# Decap cells added after detailed routing break Metal1 rules, so fill uses the plain filler cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 0.05

@@ -11,21 +11,24 @@ LOOKUP_PLACE_INPUTS = $(LOOKUP_SYNTH_INPUTS) flow/common/tracks.tcl \
   $(addprefix flow/lookup/,fastroute.tcl floorplan.tcl tapcell.tcl scan_replace.tcl pdn.tcl bus_ports.tcl scan_stitch.tcl detail_place.tcl)
 LOOKUP_CHECK_INPUTS = $(LOOKUP_PLACE_INPUTS) flow/lookup/route_layers.tcl flow/lookup/place_check.tcl
 LOOKUP_CTS_INPUTS = $(LOOKUP_PLACE_INPUTS) flow/lookup/cts.tcl
+LOOKUP_ROUTE_INPUTS = $(LOOKUP_CTS_INPUTS) flow/lookup/route_layers.tcl flow/lookup/post_global_route.tcl
 
 LOOKUP_SYNTH_STAMP := $(LOOKUP_STAMPS)/synth-$(call content_hash,$(LOOKUP_SYNTH_INPUTS),$(LOOKUP_VERILOG))
 LOOKUP_PLACE_STAMP := $(LOOKUP_STAMPS)/place-$(call content_hash,$(LOOKUP_PLACE_INPUTS),$(LOOKUP_VERILOG))
 LOOKUP_CHECK_STAMP := $(LOOKUP_STAMPS)/check-$(call content_hash,$(LOOKUP_CHECK_INPUTS),$(LOOKUP_VERILOG))
 LOOKUP_CTS_STAMP := $(LOOKUP_STAMPS)/cts-$(call content_hash,$(LOOKUP_CTS_INPUTS),$(LOOKUP_VERILOG))
+LOOKUP_ROUTE_STAMP := $(LOOKUP_STAMPS)/route-$(call content_hash,$(LOOKUP_ROUTE_INPUTS),$(LOOKUP_VERILOG))
 
 LOOKUP_ORFS = $(call orfs_make,$(LOOKUP_WORK),$(LOOKUP_CONFIG),$(1))
 
-.PHONY: synth-lookup place-lookup check-place-lookup cts-lookup clean-lookup
+.PHONY: synth-lookup place-lookup check-place-lookup cts-lookup route-lookup clean-lookup
 all: check-place-lookup
 
 synth-lookup: $(LOOKUP_SYNTH_STAMP)
 place-lookup: $(LOOKUP_PLACE_STAMP)
 check-place-lookup: $(LOOKUP_CHECK_STAMP)
 cts-lookup: $(LOOKUP_CTS_STAMP)
+route-lookup: $(LOOKUP_ROUTE_STAMP)
 
 # Each stage overwrites the results of every later one, so their stamps go first.
 $(LOOKUP_SYNTH_STAMP):
@@ -36,7 +39,8 @@ $(LOOKUP_SYNTH_STAMP):
 
 $(LOOKUP_PLACE_STAMP): | $(LOOKUP_SYNTH_STAMP)
 	@for file in $(LOOKUP_PLACE_INPUTS); do test -f $$file || { echo "missing input $$file"; exit 1; }; done
-	rm -f $(LOOKUP_STAMPS)/place-* $(LOOKUP_STAMPS)/check-* $(LOOKUP_STAMPS)/cts-*
+	rm -f $(LOOKUP_STAMPS)/place-* $(LOOKUP_STAMPS)/check-* $(LOOKUP_STAMPS)/cts-* $(LOOKUP_STAMPS)/route-* \
+	  $(LOOKUP_STAMPS)/final-views-*
 	$(call LOOKUP_ORFS,do-floorplan do-place)
 	touch $@
 
@@ -48,8 +52,14 @@ $(LOOKUP_CHECK_STAMP): | $(LOOKUP_PLACE_STAMP)
 
 $(LOOKUP_CTS_STAMP): | $(LOOKUP_PLACE_STAMP)
 	@test -f flow/lookup/cts.tcl || { echo "missing input flow/lookup/cts.tcl"; exit 1; }
-	rm -f $(LOOKUP_STAMPS)/cts-*
+	rm -f $(LOOKUP_STAMPS)/cts-* $(LOOKUP_STAMPS)/route-* $(LOOKUP_STAMPS)/final-views-*
 	$(call LOOKUP_ORFS,do-cts)
+	touch $@
+
+$(LOOKUP_ROUTE_STAMP): | $(LOOKUP_CTS_STAMP)
+	@for file in $(LOOKUP_ROUTE_INPUTS); do test -f $$file || { echo "missing input $$file"; exit 1; }; done
+	rm -f $(LOOKUP_STAMPS)/route-* $(LOOKUP_STAMPS)/final-views-*
+	$(call LOOKUP_ORFS,do-route do-finish do-gds)
 	touch $@
 
 clean-lookup:
@@ -67,5 +77,31 @@ $(LOOKUP_VIEWS_STAMP): | $(LOOKUP_PLACE_STAMP)
 	rm -f $(LOOKUP_STAMPS)/views-*
 	for corner in fast typ slow; do \
 	  $(call LOOKUP_ORFS,do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=$$corner) || exit 1; \
+	done
+	touch $@
+
+# VIEWS OF THE ROUTED PARTITION
+# They go to a folder of their own, so that the placement views above stay as the top's current placement
+# read them. The folder links the final database, constraints and parasitics in place of a results folder.
+LOOKUP_FINAL_VIEWS = $(LOOKUP_WORK)/final-views
+LOOKUP_FINAL_RESULTS = $(LOOKUP_WORK)/results/ihp-sg13g2/pcl_lookup/base
+LOOKUP_FINAL_VIEWS_STAMP := $(LOOKUP_STAMPS)/final-views-$(call content_hash,$(LOOKUP_ROUTE_INPUTS),$(LOOKUP_VERILOG))
+
+.PHONY: final-views-lookup
+final-views-lookup: $(LOOKUP_FINAL_VIEWS_STAMP)
+
+$(LOOKUP_FINAL_VIEWS_STAMP): | $(LOOKUP_ROUTE_STAMP)
+	rm -f $(LOOKUP_STAMPS)/final-views-*
+	rm -rf $(LOOKUP_FINAL_VIEWS) && mkdir -p $(LOOKUP_FINAL_VIEWS)/logs
+	for file in 6_final.odb 6_final.sdc 6_final.spef; do \
+	  test -f $(LOOKUP_FINAL_RESULTS)/$$file || { echo "missing $(LOOKUP_FINAL_RESULTS)/$$file"; exit 1; }; \
+	  ln -s $(abspath $(LOOKUP_FINAL_RESULTS))/$$file $(LOOKUP_FINAL_VIEWS)/$$file; \
+	done
+	for corner in fast typ slow; do \
+	  $(call LOOKUP_ORFS,do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=$$corner \
+	    RESULTS_DIR=$(abspath $(LOOKUP_FINAL_VIEWS)) LOG_DIR=$(abspath $(LOOKUP_FINAL_VIEWS))/logs/$$corner) || exit 1; \
+	done
+	for view in pcl_lookup.lef pcl_lookup_fast.lib pcl_lookup_typ.lib pcl_lookup_slow.lib; do \
+	  test -s $(LOOKUP_FINAL_VIEWS)/$$view || { echo "missing view $$view"; exit 1; }; \
 	done
 	touch $@

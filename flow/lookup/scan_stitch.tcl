@@ -100,9 +100,10 @@ set level 0
 while {[llength $loads] > 1} {
   set drivers {}
   for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    # The net must not share the buffer's name. A parasitics file then reads its nodes as pins of the buffer.
     set name scan_enable_${level}_[expr {$first / 8}]
     set buffer [odb::dbInst_create $block $enable_master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     [$buffer findITerm X] connect $net
     set x 0
     set y 0
