@@ -40,3 +40,12 @@ check-floorplan: check-place-lookup place-top
 check-early: check-place-lookup place-top
 	signoff run signoff/pcl_lookup.toml --early $(LOOKUP_PLACED) -j $(SIGNOFF_CORES) --out $(CHECK_OUT)/lookup-early
 	signoff run signoff/pcl_top.toml --early $(TOP_PLACED) -j $(SIGNOFF_CORES) --out $(CHECK_OUT)/top-early
+
+# SIGN-OFF
+# Every level from the checkout to GDS, then the sign-off tool on each and the project's own checks. It takes hours.
+# Flat timing per instance is not written yet, so it is not part of this target.
+.PHONY: signoff
+signoff: route-lookup final-views-lookup route-top check-floorplan sims
+	signoff run signoff/pcl_lookup.toml -j $(NUM_CORES) --out build/signoff/pcl_lookup; lookup=$$?; \
+	signoff run signoff/pcl_top.toml -j $(NUM_CORES) --out build/signoff/pcl_top; top=$$?; \
+	test $$lookup -eq 0 && test $$top -eq 0

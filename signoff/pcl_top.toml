@@ -2,9 +2,9 @@ include = "signoff/pcl_top.limits.toml"
 design = "designs/pcl_top.json"
 
 [files]
-synth = "build/top/results/ihp-sg13g2/pcl_top/base/1_2_yosys.v"
-odb = "build/top/results/ihp-sg13g2/pcl_top/base/6_final.odb"
-gds = "build/top/results/ihp-sg13g2/pcl_top/base/6_final.gds"
+synth = "build/top-final/results/ihp-sg13g2/pcl_top/base/1_2_yosys.v"
+odb = "build/top-final/results/ihp-sg13g2/pcl_top/base/6_final.odb"
+gds = "build/top-final/results/ihp-sg13g2/pcl_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -27,9 +27,9 @@ name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 # HARDENED PARTITION
 [[macro]]
 name = "pcl_lookup"
-lef = "build/lookup/results/ihp-sg13g2/pcl_lookup/base/pcl_lookup.lef"
+lef = "build/lookup/final-views/pcl_lookup.lef"
 gds = "build/lookup/results/ihp-sg13g2/pcl_lookup/base/6_final.gds"
-lib = { slow = "build/lookup/results/ihp-sg13g2/pcl_lookup/base/pcl_lookup_slow.lib", typical = "build/lookup/results/ihp-sg13g2/pcl_lookup/base/pcl_lookup_typ.lib", fast = "build/lookup/results/ihp-sg13g2/pcl_lookup/base/pcl_lookup_fast.lib" }
+lib = { slow = "build/lookup/final-views/pcl_lookup_slow.lib", typical = "build/lookup/final-views/pcl_lookup_typ.lib", fast = "build/lookup/final-views/pcl_lookup_fast.lib" }
 
 # SCAN
 [[inserted]]

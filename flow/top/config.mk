@@ -19,7 +19,9 @@ TOP_LOOKUP_VIEWS ?= build/lookup/results/ihp-sg13g2/pcl_lookup/base
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(TOP_LOOKUP_VIEWS)/pcl_lookup.lef
-export ADDITIONAL_GDS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+# The partition's layout is merged only into the routed top. The trial placement leaves it empty.
+TOP_LOOKUP_GDS ?=
+export ADDITIONAL_GDS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(TOP_LOOKUP_GDS)
 export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
   $(TOP_LOOKUP_VIEWS)/pcl_lookup_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) \
@@ -59,12 +61,37 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
 # Repair buffers on nets to the bus strips can land over a partition, up to 1360 um from the nearest row.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {1500 1500}
+export TOP_MAX_DISPLACEMENT = 1500 1500
+export DETAIL_PLACEMENT_ARGS = -max_displacement {$(TOP_MAX_DISPLACEMENT)}
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/detail_place.tcl
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the tree's leaves too. The partitions' clock pins are balanced against the
+# insertion delay in their Liberty views (max_clock_tree_path), which -no_insertion_delay would drop.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(TOP_DIR)/stock_calls.tcl
+export POST_CTS_TCL = $(TOP_DIR)/cts.tcl
+export TOP_SDC = $(TOP_DIR)/func.sdc
 
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+# The outer bus strips hold several hundred hold buffers. Global routing is allowed to finish with overflow
+# there, and the detailed router is left to clear it. Timing is repaired after the clock tree only, since an
+# incremental route after repair stops on the same overflow (GRT-0232).
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+export SKIP_INCREMENTAL_REPAIR = 1
+# Antenna repair at global route reroutes incrementally and stops on the same overflow, so antennas are
+# repaired after detailed routing only.
+export SKIP_ANTENNA_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/antenna.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_global_route.tcl
+
+# FILL
+# Decap cells added after detailed routing break Metal1 rules, so fill uses the plain filler cells only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 0.05

@@ -48,3 +48,63 @@ $(TOP_PLACE_STAMP): | $(TOP_SYNTH_STAMP)
 
 clean-top:
 	rm -rf $(TOP_WORK)
+
+# ROUTED TOP
+# The top goes to GDS with the routed partition's views in a folder of its own, so that build/top keeps the
+# trial placement that the checks read.
+TOP_FINAL_WORK = build/top-final
+TOP_FINAL_STAMPS = $(TOP_FINAL_WORK)/stamps
+TOP_FINAL_RESULTS = $(TOP_FINAL_WORK)/results/ihp-sg13g2/pcl_top/base
+TOP_FINAL_VIEWS = build/lookup/final-views
+TOP_FINAL_GDS = build/lookup/results/ihp-sg13g2/pcl_lookup/base/6_final.gds
+TOP_FINAL_VIEW_FILES = $(addprefix $(TOP_FINAL_VIEWS)/,pcl_lookup.lef pcl_lookup_slow.lib pcl_lookup_fast.lib pcl_lookup_typ.lib)
+
+TOP_FINAL_SYNTH_INPUTS = $(filter-out $(TOP_LOOKUP_VIEWS)/%,$(TOP_SYNTH_INPUTS)) $(TOP_FINAL_VIEW_FILES)
+TOP_FINAL_PLACE_INPUTS = $(filter-out $(TOP_LOOKUP_VIEWS)/%,$(TOP_PLACE_INPUTS)) $(TOP_FINAL_VIEW_FILES)
+TOP_FINAL_CTS_INPUTS = $(TOP_FINAL_PLACE_INPUTS) flow/top/cts.tcl flow/top/stock_calls.tcl
+TOP_FINAL_ROUTE_INPUTS = $(TOP_FINAL_CTS_INPUTS) $(TOP_FINAL_GDS) \
+  $(addprefix flow/top/,antenna.tcl post_global_route.tcl route_image.tcl)
+
+TOP_FINAL_SYNTH_STAMP := $(TOP_FINAL_STAMPS)/synth-$(call content_hash,$(TOP_FINAL_SYNTH_INPUTS),$(TOP_VERILOG) $(TOP_FINAL_VIEWS))
+TOP_FINAL_PLACE_STAMP := $(TOP_FINAL_STAMPS)/place-$(call content_hash,$(TOP_FINAL_PLACE_INPUTS),$(TOP_VERILOG) $(TOP_FINAL_VIEWS))
+TOP_FINAL_CTS_STAMP := $(TOP_FINAL_STAMPS)/cts-$(call content_hash,$(TOP_FINAL_CTS_INPUTS),$(TOP_VERILOG) $(TOP_FINAL_VIEWS))
+TOP_FINAL_ROUTE_STAMP := $(TOP_FINAL_STAMPS)/route-$(call content_hash,$(TOP_FINAL_ROUTE_INPUTS),$(TOP_VERILOG) $(TOP_FINAL_VIEWS))
+
+TOP_FINAL_ORFS = $(call orfs_make,$(TOP_FINAL_WORK),$(TOP_CONFIG),TOP_LOOKUP_VIEWS=$(TOP_FINAL_VIEWS) \
+  TOP_LOOKUP_GDS=$(TOP_FINAL_GDS) $(1))
+
+.PHONY: cts-top route-top clean-top-final
+
+cts-top: $(TOP_FINAL_CTS_STAMP)
+route-top: $(TOP_FINAL_ROUTE_STAMP)
+
+$(TOP_FINAL_SYNTH_STAMP): | final-views-lookup
+	@for file in $(TOP_FINAL_SYNTH_INPUTS); do test -f $$file || { echo "missing input $$file"; exit 1; }; done
+	rm -rf $(TOP_FINAL_STAMPS) $(TOP_FINAL_WORK)/results $(TOP_FINAL_WORK)/logs $(TOP_FINAL_WORK)/reports \
+	  $(TOP_FINAL_WORK)/objects
+	$(call TOP_FINAL_ORFS,do-yosys-canonicalize do-yosys do-1_synth)
+	mkdir -p $(TOP_FINAL_STAMPS) && touch $@
+
+$(TOP_FINAL_PLACE_STAMP): | $(TOP_FINAL_SYNTH_STAMP)
+	@for file in $(TOP_FINAL_PLACE_INPUTS); do test -f $$file || { echo "missing input $$file"; exit 1; }; done
+	rm -f $(TOP_FINAL_STAMPS)/place-* $(TOP_FINAL_STAMPS)/cts-* $(TOP_FINAL_STAMPS)/route-*
+	$(call TOP_FINAL_ORFS,do-floorplan do-place)
+	touch $@
+
+$(TOP_FINAL_CTS_STAMP): | $(TOP_FINAL_PLACE_STAMP)
+	@test -f flow/top/cts.tcl || { echo "missing input flow/top/cts.tcl"; exit 1; }
+	rm -f $(TOP_FINAL_STAMPS)/cts-* $(TOP_FINAL_STAMPS)/route-*
+	$(call TOP_FINAL_ORFS,do-cts)
+	touch $@
+
+$(TOP_FINAL_ROUTE_STAMP): | $(TOP_FINAL_CTS_STAMP)
+	@for file in $(TOP_FINAL_ROUTE_INPUTS); do test -f $$file || { echo "missing input $$file"; exit 1; }; done
+	rm -f $(TOP_FINAL_STAMPS)/route-*
+	$(call TOP_FINAL_ORFS,do-route do-finish do-gds)
+	test -s $(TOP_FINAL_RESULTS)/6_final.gds
+	TOP_ODB=$(TOP_FINAL_RESULTS)/6_final.odb TOP_IMAGE=$(TOP_FINAL_WORK)/pcl_top_route.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui flow/top/route_image.tcl
+	touch $@
+
+clean-top-final:
+	rm -rf $(TOP_FINAL_WORK)
