@@ -14,16 +14,21 @@ specification is `doc/specification.rst`, the ports and registers are in
 
 ![pcl_top after trial placement](runs/pcl_top_place.png)
 
-The design is at its trial netlist: full RTL, testbench, both levels
-synthesized and placed on the planned floorplan at 87.5 MHz. It is not
+The routed partition is in `runs/pcl_lookup_route.png`.
+
+The design is past its trial netlist: full RTL and testbench, both levels
+placed on the planned floorplan at 87.5 MHz, and the partition routed to GDS
+with one whole sign-off run (SIGNOFF FAIL, three checks open). The top's
+first route was still running when this was written. The design is not
 signed off, and RTL freeze has not been declared.
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 87.5 MHz, setup uncertainty 0.35 ns, 5% derate | partition WNS +1.243 ns, top worst slack +0.127 ns, at placement with ideal clocks | lookup trial place, top trial place |
-| hold, fast corner | 50 ps uncertainty | not measured (no clock tree yet) | none |
+| core clock, slow corner (1.08 V, 125 C) | 87.5 MHz, setup uncertainty 0.35 ns, 5% derate | partition +1.111 ns (sign-off, extracted); top +0.127 ns at placement | lookup first route, top trial place |
+| hold, every corner | 50 ps uncertainty | partition +0.040 ns (sign-off); top not yet routed | lookup first route |
+| partition DRC and LVS | no marker, no waiver | 0 markers, LVS clean | lookup first route |
 | APB and scan clocks | 50 MHz asynchronous, 25 MHz shift | constrained in `func` and `shift`; early constraint checks pass | `make check` |
 | port budgets | 4.6 / 5.1 / 5.7 / 8 ns | in the SDC; partition budgets in `doc/budgets.rst` | `make check` (early) |
 | throughput | 500 keys per 1000 cycles | 500 | testbench `test=workload` |
@@ -33,7 +38,7 @@ signed off, and RTL freeze has not been declared.
 | partition utilization | 50% at RTL freeze | 28% (open) | lookup trial place |
 | channels between instances | at most 40 um | 30.2 um | top trial place |
 | routing layers | Metal5 in the partition, TopMetal1 at the top | as specified | floorplan check |
-| static IR drop | 3% (2.0% partition, 1.0% top) | not analysed | none |
+| static IR drop | 3% (2.0% partition, 1.0% top) | partition 0.096% fed at its pins; top not analysed | lookup first route |
 | cells | about 15,000 partition, 10,000 top | 10,925 and 5,909 placed | lookup and top trial place |
 
 Run records are in `runs/`. Every timing figure rests on placement
@@ -45,9 +50,12 @@ trial partition views from the placed partition, so all are estimates.
 - Partition utilization is 28% against 50%, since the logic came out at
   about 8,300 cells at synthesis against the planned 15,000. The outline, set now by the
   macro stack, is fixed at RTL freeze from the measured area.
-- Clock trees, routing, GDS, a full sign-off run, flat timing per instance
-  and the own sign-off scripts (scan shift simulation, four-state reset
-  simulation, clock and TopMetal2 checks) are not done yet.
+- The partition's sign-off run leaves routing (bus jogs on TopMetal1 over
+  SRAM B), electrical (one SRAM address slew, three scan ports without a
+  buffer) and record open, each in `signoff/pending`.
+- The top's routing, its sign-off run, flat timing per instance at both
+  corners, the budget revision and the clock slew and skew checks of our own
+  are not done yet.
 - The bus band is 360 um, twice the plan's 180 um (see the partition
   placement record).
 - Mutant survivors are listed in `runs/bench_rtl.rst`.
@@ -65,6 +73,11 @@ checks below.
   design, bench, coverage and mutant checks on both levels, the partition
   flow through placement with its own checks, the top through placement,
   the floorplan and scan target check (`scripts/check_floorplan.tcl`, also
-  run once on a broken database where it must fail) and the sign-off tool's
-  early constraint check of both placed levels.
+  run once on a broken database where it must fail), the sign-off tool's
+  early constraint check of both placed levels, the four-state reset
+  simulation (`make xcheck`) and the scan shift simulation through every
+  chain of both placed netlists (`make scan-shift`), each also run on a
+  broken copy where it must fail.
+- `make signoff` rebuilds both levels to GDS and runs the sign-off tool on
+  each, with the own checks. It takes hours and runs outside CI.
 - `.ci/run` installs what the scripts need and calls `make check`.
