@@ -7,7 +7,7 @@ export LOOKUP_VERILOG
 
 # INPUTS BY STAGE
 LOOKUP_SYNTH_INPUTS = $(LOOKUP_VERILOG) $(LOOKUP_CONFIG) flow/lookup/func.sdc flow/lookup/budgets.tcl flow/common/orfs.mk flow/lookup/lookup.mk
-LOOKUP_PLACE_INPUTS = $(LOOKUP_SYNTH_INPUTS) flow/common/tracks.tcl \
+LOOKUP_PLACE_INPUTS = $(LOOKUP_SYNTH_INPUTS) flow/common/tracks.tcl flow/common/scan_procs.tcl \
   $(addprefix flow/lookup/,fastroute.tcl floorplan.tcl tapcell.tcl scan_replace.tcl pdn.tcl bus_ports.tcl scan_stitch.tcl detail_place.tcl)
 LOOKUP_CHECK_INPUTS = $(LOOKUP_PLACE_INPUTS) flow/lookup/route_layers.tcl flow/lookup/place_check.tcl
 LOOKUP_CTS_INPUTS = $(LOOKUP_PLACE_INPUTS) flow/lookup/cts.tcl

@@ -26,37 +26,7 @@ foreach flop $flops {
 set ordered [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $ordered]] { lindex $entry 2 }]
 
 # HELPERS
-proc port_net {name} {
-  set block [ord::get_db_block]
-  set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} {
-    utl::error FLW 932 "Scan stitching: port $name is missing."
-  }
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $bterm connect $net
-  }
-  return $net
-}
-
-proc output_net {inst} {
-  set iterm [$inst findITerm Q]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan"]
-    $iterm connect $net
-  }
-  return $net
-}
-
-proc connect_input {inst pin net} {
-  set iterm [$inst findITerm $pin]
-  if {[$iterm getNet] ne "NULL"} {
-    $iterm disconnect
-  }
-  $iterm connect $net
-}
+source flow/common/scan_procs.tcl
 
 # Tie cells and buffers left without a load after rewiring are removed, back to the first cell that has one.
 proc remove_unloaded {net} {
