@@ -55,7 +55,7 @@ proc layer_track {layer direction} {
   set pitch [expr {$direction eq "x" ? [lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0] : [lindex [$grid getGridY] 1] - [lindex [$grid getGridY] 0]}]
   return [expr {double($pitch) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 }
-# Pins are one micron deep and of the layer's least width along the edge.
+# Pins are one micron deep and of the layer's least width along the edge, except the bus pins.
 proc pin_size {layer edge} {
   set width [expr {double([[[ord::get_db_tech] findLayer $layer] getWidth]) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
   return [expr {$edge eq "south" ? [list $width 1.0] : [list 1.0 $width]}]
@@ -71,15 +71,21 @@ proc bus_pins {pattern} {
   }
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $found]] { lindex $entry 2 }]
 }
+# Each bus pin runs on its own Metal5 track from the die edge across its SRAM to the bus column, so that no bit
+# has to find its track over the macro, where Metal5 is the only layer. With short pins the router took about one
+# bit in six off its track at the column and could jog it back only on TopMetal1.
 set bus_in [bus_pins pbw_in]
 set bus_out [bus_pins pbw_out]
+set bus_pin_width [lindex [pin_size $side_layer west] 1]
 set side_track [layer_track $side_layer y]
 set step [expr {$band_height / [llength $bus_in]}]
 set index 0
 foreach in_pin $bus_in out_pin $bus_out {
   set y [expr {round(($band_bottom + ($index + 0.5) * $step) / $side_track) * $side_track}]
-  place_pin -pin_name $in_pin -layer $side_layer -location [list 0 $y] -pin_size [pin_size $side_layer west] -force_to_die_boundary
-  place_pin -pin_name $out_pin -layer $side_layer -location [list $die_width $y] -pin_size [pin_size $side_layer east] -force_to_die_boundary
+  place_pin -pin_name $in_pin -layer $side_layer -location [list 0 $y] -pin_size [list $sram_width $bus_pin_width] \
+    -force_to_die_boundary
+  place_pin -pin_name $out_pin -layer $side_layer -location [list $die_width $y] -pin_size [list $sram_width $bus_pin_width] \
+    -force_to_die_boundary
   incr index
 }
 

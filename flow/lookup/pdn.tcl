@@ -12,9 +12,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # The supply pins are the TopMetal1 straps, where the top joins the partition from TopMetal2.
+# Each strap drops a via stack to every Metal1 rail that it crosses, and its Metal5 landing blocks the bus tracks
+# there. The straps are set half a pitch apart around the bus column's centre, so that none lies at the column's
+# edges, where the bus bits leave their buffers, and the next ones fall over A and B, where there are no rails.
+set core_pitch 75.6
+set column_west [expr {[[[$block findInst u_sram_a.u_macro] getBBox] xMax] / double($dbu)}]
+set column_east [expr {[[[$block findInst u_sram_b.u_macro] getBBox] xMin] / double($dbu)}]
+set column_centre [expr {($column_west + $column_east) / 2}]
+set core_offset [expr {fmod($column_centre + $core_pitch / 4, $core_pitch / 2)}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch $core_pitch -offset $core_offset -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # BUS BAND

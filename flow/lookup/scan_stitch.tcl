@@ -129,3 +129,41 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   remove_unloaded $old_net
   utl::info FLW 933 "Scan chain $chain: [llength $members] flops, [[lindex $members 0] getName] to [[lindex $members end] getName]."
 }
+
+# SCAN PORT BUFFERS
+# The ports were buffered before stitching, so a chain end that meets its port directly gets a buffer beside the
+# pin.
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_2]
+set core_bottom [[$block getCoreArea] yMin]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_(in|out)\[[0-9]+\]$} [$bterm getName]]} continue
+  set outer_net [$bterm getNet]
+  set direct 0
+  foreach iterm [$outer_net getITerms] {
+    if {[[$iterm getInst] findITerm SCD] ne "NULL"} {
+      set direct 1
+    }
+  }
+  if {!$direct} continue
+
+  set name [string map {[ _ ] {}} [$bterm getName]]_buffer
+  set buffer [odb::dbInst_create $block $port_buffer $name]
+  set inner_net [odb::dbNet_create $block ${name}_net]
+  if {[$bterm getIoType] eq "INPUT"} {
+    foreach iterm [$outer_net getITerms] {
+      $iterm disconnect
+      $iterm connect $inner_net
+    }
+    [$buffer findITerm A] connect $outer_net
+    [$buffer findITerm X] connect $inner_net
+  } else {
+    $bterm disconnect
+    $bterm connect $inner_net
+    [$buffer findITerm A] connect $outer_net
+    [$buffer findITerm X] connect $inner_net
+  }
+  set pin_box [$bterm getBBox]
+  $buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $core_bottom
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 935 "Scan port [$bterm getName]: buffer $name added beside the pin."
+}
