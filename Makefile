@@ -9,6 +9,8 @@ include flow/common/orfs.mk
 include flow/lookup/lookup.mk
 include $(wildcard flow/top/top.mk)
 include scripts/sims.mk
+include scripts/targets.mk
+include scripts/flat_timing.mk
 
 # CHECKS
 # The test command of every landing. signoff writes each run to its own folder, since a run empties its folder.
@@ -42,10 +44,18 @@ check-early: check-place-lookup place-top
 	signoff run signoff/pcl_top.toml --early $(TOP_PLACED) -j $(SIGNOFF_CORES) --out $(CHECK_OUT)/top-early
 
 # SIGN-OFF
-# Every level from the checkout to GDS, then the sign-off tool on each and the project's own checks. It takes hours.
-# Flat timing per instance is not written yet, so it is not part of this target.
+# Every level from the checkout to GDS, then the sign-off tool on each level and the project's own checks. It
+# takes hours. Every part runs even when an earlier one fails, and the target fails if any of them did.
+SIGNOFF_RUNS = build/signoff
+
 .PHONY: signoff
-signoff: route-lookup final-views-lookup route-top check-floorplan sims
-	signoff run signoff/pcl_lookup.toml -j $(NUM_CORES) --out build/signoff/pcl_lookup; lookup=$$?; \
-	signoff run signoff/pcl_top.toml -j $(NUM_CORES) --out build/signoff/pcl_top; top=$$?; \
-	test $$lookup -eq 0 && test $$top -eq 0
+signoff: route-lookup final-views-lookup route-top check-floorplan
+	failed=0; \
+	signoff run signoff/pcl_lookup.toml -j $(NUM_CORES) --out $(SIGNOFF_RUNS)/pcl_lookup || failed=1; \
+	signoff run signoff/pcl_top.toml -j $(NUM_CORES) --out $(SIGNOFF_RUNS)/pcl_top || failed=1; \
+	$(MAKE) --no-print-directory xcheck || failed=1; \
+	$(MAKE) --no-print-directory scan-shift-final || failed=1; \
+	$(MAKE) --no-print-directory flat-timing || failed=1; \
+	$(MAKE) --no-print-directory targets || failed=1; \
+	$(MAKE) --no-print-directory flat-timing-negative targets-negative || failed=1; \
+	test $$failed -eq 0

@@ -4,7 +4,7 @@ SIMS_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 SIMS_SRAM_MODELS = $(addprefix $(SIMS_SRAM)/,RM_IHPSG13_1P_2048x64_c2_bm_bist.v RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
   RM_IHPSG13_1P_512x64_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
 
-.PHONY: sims xcheck scan-shift
+.PHONY: sims xcheck scan-shift scan-shift-final scan-shift-run
 sims: xcheck scan-shift
 
 # RESET X CHECK
@@ -35,15 +35,24 @@ xcheck:
 # active region and race the gated clocks once a clock tree sits in front of them. The clock gate has no Liberty
 # function and is modelled by hand. The last part bypasses one flop of partition chain 2 in a copy of the netlist,
 # which must fail both the trace and the shift against the intact chain table.
-SCAN_OUT = $(SIMS_OUT)/scan
-SCAN_LOOKUP_DB = build/lookup/results/ihp-sg13g2/pcl_lookup/base/3_place.odb
-SCAN_TOP_DB = build/top/results/ihp-sg13g2/pcl_top/base/3_place.odb
+SCAN_OUT ?= $(SIMS_OUT)/scan
+SCAN_LOOKUP_DB ?= build/lookup/results/ihp-sg13g2/pcl_lookup/base/3_place.odb
+SCAN_TOP_DB ?= build/top/results/ihp-sg13g2/pcl_top/base/3_place.odb
 SCAN_LIBERTY = $(SIMS_CELLS)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SCAN_MODELS = $(SCAN_OUT)/cells.v scripts/scan/sg13g2_slgcp_1.v $(SIMS_SRAM_MODELS)
 SCAN_COMPILE = iverilog -g2012 -DFUNCTIONAL -s scan_tb scripts/scan/scan_tb.sv $(SCAN_MODELS)
 SCAN_NETLIST = openroad -exit -no_init -no_splash scripts/scan/write_netlist.tcl
 
 scan-shift: place-lookup place-top
+	$(MAKE) --no-print-directory scan-shift-run
+
+# The same run on the routed netlists of both levels.
+scan-shift-final: route-lookup route-top
+	$(MAKE) --no-print-directory scan-shift-run SCAN_OUT=$(SIMS_OUT)/scan-final \
+	  SCAN_LOOKUP_DB=build/lookup/results/ihp-sg13g2/pcl_lookup/base/6_final.odb \
+	  SCAN_TOP_DB=build/top-final/results/ihp-sg13g2/pcl_top/base/6_final.odb
+
+scan-shift-run:
 	rm -rf $(SCAN_OUT)
 	mkdir -p $(SCAN_OUT)/broken
 	yosys -q -p 'read_liberty -ignore_miss_func $(SCAN_LIBERTY); write_verilog -noattr $(SCAN_OUT)/cells.v'

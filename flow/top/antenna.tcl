@@ -26,7 +26,8 @@ proc centre {box} {
 # PARTITION PINS
 # Bus bits that pass straight from one partition to the next are left out when the pins are less
 # than 100 um apart. That wire is a Metal5 stub across the 30 um channel, and a diode in the channel would
-# only be pushed out to a row far away.
+# only be pushed out to a row far away. The bus pins reach across the SRAMs, so the gap between the pin
+# shapes counts, not their centres.
 set short_hop [ord::microns_to_dbu 100]
 set input_diodes 0
 set gate_diodes 0
@@ -42,8 +43,11 @@ foreach partition [$block getInsts] {
       set hop 0
       foreach other [$net getITerms] {
         if {$other ne $iterm && [$other isOutputSignal] && [[[$other getInst] getMaster] isBlock]} {
-          lassign [centre [$other getBBox]] other_x other_y
-          set hop [expr {abs($other_x - $pin_x) + abs($other_y - $pin_y) < $short_hop}]
+          set near [$iterm getBBox]
+          set far [$other getBBox]
+          set gap_x [expr {max(0, max([$near xMin], [$far xMin]) - min([$near xMax], [$far xMax]))}]
+          set gap_y [expr {max(0, max([$near yMin], [$far yMin]) - min([$near yMax], [$far yMax]))}]
+          set hop [expr {$gap_x + $gap_y < $short_hop}]
         }
       }
       if {$hop} continue

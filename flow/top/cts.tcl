@@ -1,51 +1,244 @@
-# EAST STRIP CLOCK ENTRY
-# The clock net repair strings buffers on a straight line from the spine to u_bus_east's clock gate, across the
-# partitions, and legalizing moves them hundreds of microns aside. The last wire then gave the gate 1.4 ns of
-# delay at the fast corner, its flops were clocked 0.5 ns after u_lookup3, and hold repair put about 900 buffers
-# in the strip. The chain is laid out again under the partitions and up the strip, with its last buffer next to
-# the gate. The west chain has a single buffer and is left alone.
+# BUS STRIP CLOCKS
+# The strips lie 3.4 mm from the clock root, and the tree builder reached them over unbuffered wires of up to
+# 2 mm. Their flops, 578 of the 968 on clk, were then clocked 1.0 to 1.4 ns after the others and the
+# partitions, which broke the port registers' skew to the mean and took about 1,200 hold buffers in the
+# strips. Each strip's clock gate and valid flops are taken off the tree and fed by a repeater chain of their own,
+# tapped from the trunk at the point whose arrival puts the strip's data flops at the mean arrival of the other
+# registers on clk. The ungated valid flops then get a short chain of their own to match the gated data flops.
 set block [ord::get_db_block]
-set gate [$block findInst u_bus_east.u_gate.u_cell]
-set spine_y [expr {[[[$block findInst u_lookup3] getBBox] yMin] - [ord::microns_to_dbu [expr {$::env(TOP_LOOKUP_HALO) + 10}]]}]
-set net [[$gate findITerm CLK] getNet]
-set chain {}
-while 1 {
-  set driver NULL
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set repeater [[ord::get_db] findMaster sg13g2_buf_16]
+set valid_repeater [[ord::get_db] findMaster sg13g2_buf_4]
+set repeater_step [ord::microns_to_dbu 400]
+set spine_y [expr {[[[$block findInst u_lookup0] getBBox] yMin] - [ord::microns_to_dbu [expr {$::env(TOP_LOOKUP_HALO) + 10}]]}]
+set clock_port_net [[$block findBTerm clk] getNet]
+set strips {u_bus_west u_bus_east}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+proc mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [pin_arrival $iterm]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+      return $iterm
     }
   }
-  if {$driver eq "NULL" || ![regexp {^(wire|max_length)[0-9]+$} [$driver getName]] ||
-      [llength [$net getITerms]] != 2} break
-  set chain [linsert $chain 0 $driver]
-  set net [[$driver findITerm A] getNet]
+  return NULL
 }
-if {[llength $chain] && $driver ne "NULL"} {
-  lassign [$driver getLocation] start_x start_y
-  lassign [$gate getLocation] end_x end_y
+
+# Buffers left without a load are removed, up to the first net that still has one.
+proc prune {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set driver [driver_of $net]
+    if {$loads || $driver eq "NULL"} return
+    set inst [$driver getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} return
+    set upstream [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upstream
+  }
+}
+
+proc new_buffer {master name x y input_net} {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm X] connect $net
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# A chain of repeaters from a tap's driver down to the spine, along it and up to the leaf, the last one named
+# STRIP_clock_leaf.
+proc build_chain {strip tap leaf_x leaf_y} {
+  upvar 1 repeater repeater repeater_step repeater_step spine_y spine_y root_x root_x root_y root_y
+  set tap_net [lindex $tap 1]
+  set driver [driver_of $tap_net]
+  lassign [expr {$driver eq "NULL" ? [list $root_x $root_y] : [[$driver getInst] getLocation]}] start_x start_y
   set corner_y [expr {min($start_y, $spine_y)}]
-  set first_leg [expr {abs($corner_y - $start_y)}]
-  set second_leg [expr {abs($end_x - $start_x)}]
-  set length [expr {$first_leg + $second_leg + abs($end_y - $corner_y)}]
-  set count [llength $chain]
-  for {set index 0} {$index < $count} {incr index} {
-    set distance [expr {$length * ($index + 1) / $count}]
+  set first_leg [expr {abs($start_y - $corner_y)}]
+  set second_leg [expr {abs($leaf_x - $start_x)}]
+  set length [expr {$first_leg + $second_leg + abs($leaf_y - $corner_y)}]
+  set count [expr {max(1, int(ceil(double($length) / $repeater_step)))}]
+  set net $tap_net
+  for {set index 1} {$index <= $count} {incr index} {
+    set distance [expr {double($length) * $index / $count}]
     if {$distance <= $first_leg} {
       set x $start_x
       set y [expr {$start_y - $distance}]
     } elseif {$distance <= $first_leg + $second_leg} {
-      set x [expr {$start_x + ($end_x < $start_x ? -1 : 1) * ($distance - $first_leg)}]
+      set x [expr {$start_x + ($leaf_x < $start_x ? -1 : 1) * ($distance - $first_leg)}]
       set y $corner_y
     } else {
-      set x $end_x
+      set x $leaf_x
       set y [expr {$corner_y + ($distance - $first_leg - $second_leg)}]
     }
-    [lindex $chain $index] setLocation [expr {int($x)}] [expr {int($y)}]
+    set name [expr {$index == $count ? "${strip}_clock_leaf" : "${strip}_clock_$index"}]
+    set net [new_buffer $repeater $name $x $y $net]
   }
-  detailed_placement
-  utl::info FLW 992 "Clock to u_bus_east: $count buffers laid out again from [$driver getName]."
 }
+
+proc remove_chain {strip} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {[string match ${strip}_clock_* [$inst getName]] || [string match ${strip}_valid_clock_* [$inst getName]]} {
+      set net [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+# Sinks of each strip: the register clock pins behind the gate, and the gate and valid flops that the chain feeds
+set strip_data {}
+set strip_fed {}
+set strip_valid {}
+foreach strip $strips {
+  set gate [$block findInst $strip.u_gate.u_cell]
+  if {$gate eq "NULL"} {
+    utl::error FLW 993 "Bus strip clock: $strip has no clock gate."
+  }
+  set data {}
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[string match $strip.* [$inst getName]]} {
+      if {[string match $strip.valid_q* [$inst getName]]} {
+        dict lappend strip_valid $strip [$inst findITerm CLK]
+      } else {
+        lappend data [$inst findITerm CLK]
+      }
+    }
+  }
+  if {![llength $data] || ![dict exists $strip_valid $strip]} {
+    utl::error FLW 994 "Bus strip clock: no registers found in $strip."
+  }
+  dict set strip_data $strip $data
+  dict set strip_fed $strip [$gate findITerm CLK]
+}
+
+# Target: the mean arrival at every other register on clk
+set others {}
+foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {[[$inst getMaster] isBlock]} continue
+  if {[lsearch -exact $strips [lindex [split [$inst getName] .] 0]] >= 0} continue
+  lappend others [$inst findITerm CLK]
+}
+
+# Taps: the clock root and the delay buffers of the trunk near it
+lassign [[[lindex [$clock_port_net getITerms] 0] getInst] getLocation] root_x root_y
+set taps [list [list 0.0 $clock_port_net]]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  if {![regexp {^(delaybuf_[0-9]+_clk|clkbuf_regs_[0-9]+_clk|clkbuf_0_clk_regs)$} [[$driver getInst] getName]]} continue
+  if {abs([lindex [[$driver getInst] getLocation] 0] - $root_x) > [ord::microns_to_dbu 600]} continue
+  lappend taps [list [pin_arrival $driver] $net]
+}
+set taps [lsort -real -index 0 $taps]
+
+# The west strip takes the bus from input ports whose minimum delay is 0 from the mean, so its flops are clocked
+# 0.25 ns early for that hold check. That stays inside the 0.5 ns that the port registers may lie from the mean.
+# The chains are matched at the slow corner. Matched at the fast corner instead, the west strip came 0.71 ns
+# early at the slow corner, because a chain of repeaters scales with the corner unlike the trunk and its gated
+# branches.
+set strip_advance {u_bus_west 0.25 u_bus_east 0.0}
+
+foreach strip $strips {
+  set strip_target [expr {[mean_arrival $others] - [dict get $strip_advance $strip]}]
+  set fed [dict get $strip_fed $strip]
+  set valid [dict get $strip_valid $strip]
+  set data [dict get $strip_data $strip]
+
+  # Off the tree
+  foreach iterm [list $fed {*}$valid] {
+    set old [$iterm getNet]
+    $iterm disconnect
+    prune $old
+  }
+
+  # Chain from a tap to a leaf beside the gate, and the valid flops' own chain from that leaf. The wire from the
+  # tap to the chain's first buffer varies with the tap, so each tap tried gets a chain laid out afresh, and the
+  # best of four is kept.
+  lassign [[$fed getInst] getLocation] leaf_x leaf_y
+  lassign [[[lindex $valid 0] getInst] getLocation] valid_x valid_y
+  set tried {}
+  set tap [lindex $taps 0]
+  for {set round 0} {$round < 4} {incr round} {
+    build_chain $strip $tap $leaf_x $leaf_y
+    $fed connect [$block findNet ${strip}_clock_leaf_net]
+    set valid_net [new_buffer $valid_repeater ${strip}_valid_clock_0 $valid_x $valid_y [$block findNet ${strip}_clock_leaf_net]]
+    foreach iterm $valid {
+      $iterm connect $valid_net
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set error [expr {[mean_arrival $data] - $strip_target}]
+    lappend tried [list [expr {abs($error)}] $tap]
+
+    set wanted [expr {[lindex $tap 0] - $error}]
+    set next $tap
+    foreach candidate $taps {
+      if {abs([lindex $candidate 0] - $wanted) < abs([lindex $next 0] - $wanted)} {
+        set next $candidate
+      }
+    }
+    if {$next eq $tap || [lsearch -exact -index 1 $tried $next] >= 0} break
+    remove_chain $strip
+    set tap $next
+  }
+  set best [lindex [lsort -real -index 0 $tried] 0 1]
+  if {$best ne $tap} {
+    remove_chain $strip
+    build_chain $strip $best $leaf_x $leaf_y
+    $fed connect [$block findNet ${strip}_clock_leaf_net]
+    set valid_net [new_buffer $valid_repeater ${strip}_valid_clock_0 $valid_x $valid_y [$block findNet ${strip}_clock_leaf_net]]
+    foreach iterm $valid {
+      $iterm connect $valid_net
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  set count [llength [get_cells ${strip}_clock_*]]
+
+  # Valid chain grows until the valid flops are no earlier than the data flops
+  set stages 0
+  while {[mean_arrival $valid] < [mean_arrival $data] - 0.1 && $stages < 20} {
+    incr stages
+    set valid_net [new_buffer $valid_repeater ${strip}_valid_clock_$stages $valid_x $valid_y $valid_net]
+    foreach iterm $valid {
+      $iterm disconnect
+      $iterm connect $valid_net
+    }
+    estimate_parasitics -placement
+  }
+  utl::info FLW 992 [format "%s clock: %d repeaters from %s, data flops %.3f ns, valid flops %.3f ns after %d buffers, target %.3f ns." \
+    $strip $count [[lindex $best 1] getName] [mean_arrival $data] [mean_arrival $valid] [expr {$stages + 1}] $strip_target]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
 
 # CONSTRAINTS ON THE TREE
 # The port budgets count from the registers' mean clock arrival, which exists only now. The SDC is read again
@@ -77,9 +270,8 @@ foreach pin [get_pins {u_lookup*/clk u_resolve.u_*_ram.u_macro/A_CLK}] {
 set_clock_uncertainty -hold 0.5 [get_pins u_resolve.u_*_ram.u_macro/A_CLK]
 
 # REPAIR
-# The outer bus stages sit 3 to 4 mm from the clock root, and their flops are clocked up to 0.5 ns after the
-# partitions that launch into them. Hold repair needs more buffers there than the default limit of 20% of the
-# instances (RSZ-0060), so the limit is raised.
+# The west strip's 289 bus bits take about two hold buffers each at the fast corner, more than the default limit
+# of 20% of the instances allows (RSZ-0060), so the limit is raised.
 repair_timing_helper -max_buffer_percent 50
 detailed_placement
 check_placement -verbose
