@@ -550,7 +550,40 @@ macros (see the run record of the partition's trial placement). The Metal5
 straps over A and B keep out of the band.
 
 All partition pins except the bus are on the south edge, east of C. The bus
-pins are on Metal5 on the west and east edges, inside the band.
+pins are on Metal5 on the west and east edges, inside the band. Each bus pin
+is a Metal5 shape that runs on its own track from the die edge across its
+SRAM to the bus column, so that no bit has to change track over a macro,
+where Metal5 is the only free layer.
+
+Outline at RTL freeze
+---------------------
+
+The routed partition of the first full pass holds 229,705 um² of standard
+cells (12,578 cells, fill excluded) in a free area of 728,782 um², which is
+31.5%. At 50% the same cells need 459,410 um² of free area. We compared the
+macro arrangements that keep the four instances in a row:
+
+=====================  ==================  ==============  ====================  ============
+arrangement            partition (um)      free (mm²)      top die (mm)          top aspect
+=====================  ==================  ==============  ====================  ============
+A, B north, C south    1670.40 x 1360.80   0.73            6.97 x 2.17           3.2
+A, B, C in a row       2553 x 778          0.46            10.5 x 1.6            6.6
+A, B, C in a column    985 x 2000          0.46            4.3 x 2.8             1.5
+=====================  ==================  ==============  ====================  ============
+
+The row and the column are sized by hand for 50%, with 100 um and 60 um
+channels between their macros and the present spine and edges. They reach
+50% only by breaking the top's aspect ratio of
+about 3 to 1, and the first arrangement already has the smallest rectangle
+that holds its macros with the bus column and the middle channel. The
+outline therefore stays as planned and is frozen as:
+
+- ``pcl_lookup``: 1670.40 x 1360.80 um, 2.273 mm².
+- ``pcl_top``: 6970 x 2170 um, 15.125 mm², aspect 3.21 to 1.
+
+The utilization of 50% is not met, because the logic is smaller than the
+15,000 cells that the outline was planned for. The miss is listed with its
+figure in ``signoff/pending``.
 
 Top
 ---

@@ -59,7 +59,7 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place.tcl
 # Repair buffers on nets to the bus strips can land over a partition, up to 1360 um from the nearest row.
 export TOP_MAX_DISPLACEMENT = 1500 1500
 export DETAIL_PLACEMENT_ARGS = -max_displacement {$(TOP_MAX_DISPLACEMENT)}
@@ -71,7 +71,7 @@ export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/detail_place.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(TOP_DIR)/stock_calls.tcl
+export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_DIR)/cts.tcl
 export TOP_SDC = $(TOP_DIR)/func.sdc
 

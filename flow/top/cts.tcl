@@ -14,100 +14,11 @@ set valid_repeater [[ord::get_db] findMaster sg13g2_buf_4]
 set repeater_step [ord::microns_to_dbu 400]
 set spine_y [expr {[[[$block findInst u_lookup0] getBBox] yMin] - [ord::microns_to_dbu [expr {$::env(TOP_LOOKUP_HALO) + 10}]]}]
 set clock_port_net [[$block findBTerm clk] getNet]
+set root_x [[[$block findBTerm clk] getBBox] xMin]
+set root_y [[[$block findBTerm clk] getBBox] yMax]
 set strips {u_bus_west u_bus_east}
 
-proc pin_arrival {iterm} {
-  return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-}
-
-proc mean_arrival {iterms} {
-  set total 0.0
-  foreach iterm $iterms {
-    set total [expr {$total + [pin_arrival $iterm]}]
-  }
-  return [expr {$total / [llength $iterms]}]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# Buffers left without a load are removed, up to the first net that still has one.
-proc prune {net} {
-  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    set driver [driver_of $net]
-    if {$loads || $driver eq "NULL"} return
-    set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} return
-    set upstream [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    set net $upstream
-  }
-}
-
-proc new_buffer {master name x y input_net} {
-  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
-  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
-  $net setSigType CLOCK
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm X] connect $net
-  $inst setLocation [expr {int($x)}] [expr {int($y)}]
-  $inst setPlacementStatus PLACED
-  return $net
-}
-
-# A chain of repeaters from a tap's driver down to the spine, along it and up to the leaf, the last one named
-# STRIP_clock_leaf.
-proc build_chain {strip tap leaf_x leaf_y} {
-  upvar 1 repeater repeater repeater_step repeater_step spine_y spine_y root_x root_x root_y root_y
-  set tap_net [lindex $tap 1]
-  set driver [driver_of $tap_net]
-  lassign [expr {$driver eq "NULL" ? [list $root_x $root_y] : [[$driver getInst] getLocation]}] start_x start_y
-  set corner_y [expr {min($start_y, $spine_y)}]
-  set first_leg [expr {abs($start_y - $corner_y)}]
-  set second_leg [expr {abs($leaf_x - $start_x)}]
-  set length [expr {$first_leg + $second_leg + abs($leaf_y - $corner_y)}]
-  set count [expr {max(1, int(ceil(double($length) / $repeater_step)))}]
-  set net $tap_net
-  for {set index 1} {$index <= $count} {incr index} {
-    set distance [expr {double($length) * $index / $count}]
-    if {$distance <= $first_leg} {
-      set x $start_x
-      set y [expr {$start_y - $distance}]
-    } elseif {$distance <= $first_leg + $second_leg} {
-      set x [expr {$start_x + ($leaf_x < $start_x ? -1 : 1) * ($distance - $first_leg)}]
-      set y $corner_y
-    } else {
-      set x $leaf_x
-      set y [expr {$corner_y + ($distance - $first_leg - $second_leg)}]
-    }
-    set name [expr {$index == $count ? "${strip}_clock_leaf" : "${strip}_clock_$index"}]
-    set net [new_buffer $repeater $name $x $y $net]
-  }
-}
-
-proc remove_chain {strip} {
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    if {[string match ${strip}_clock_* [$inst getName]] || [string match ${strip}_valid_clock_* [$inst getName]]} {
-      set net [[$inst findITerm X] getNet]
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-    }
-  }
-}
+source [file join [file dirname [info script]] strip_clock.tcl]
 
 # Sinks of each strip: the register clock pins behind the gate, and the gate and valid flops that the chain feeds
 set strip_data {}
@@ -146,7 +57,6 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
 }
 
 # Taps: the clock root and the delay buffers of the trunk near it
-lassign [[[lindex [$clock_port_net getITerms] 0] getInst] getLocation] root_x root_y
 set taps [list [list 0.0 $clock_port_net]]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue

@@ -12,7 +12,7 @@ export TOP_VERILOG TOP_LOOKUP_VIEWS
 TOP_SYNTH_INPUTS = $(TOP_VERILOG) $(TOP_CONFIG) flow/top/func.sdc flow/common/orfs.mk flow/top/top.mk \
   $(addprefix $(TOP_LOOKUP_VIEWS)/,pcl_lookup.lef pcl_lookup_slow.lib pcl_lookup_fast.lib pcl_lookup_typ.lib)
 TOP_PLACE_INPUTS = $(TOP_SYNTH_INPUTS) flow/common/tracks.tcl flow/common/scan_procs.tcl flow/lookup/scan_replace.tcl \
-  $(addprefix flow/top/,fastroute.tcl floorplan.tcl tapcell.tcl pdn.tcl scan_stitch.tcl detail_place.tcl place_check.tcl \
+  $(addprefix flow/top/,fastroute.tcl floorplan.tcl tapcell.tcl pdn.tcl global_place.tcl scan_stitch.tcl detail_place.tcl place_check.tcl \
   place_image.tcl)
 
 TOP_SYNTH_STAMP := $(TOP_STAMPS)/synth-$(call content_hash,$(TOP_SYNTH_INPUTS),$(TOP_VERILOG) $(TOP_LOOKUP_VIEWS))
@@ -61,7 +61,7 @@ TOP_FINAL_VIEW_FILES = $(addprefix $(TOP_FINAL_VIEWS)/,pcl_lookup.lef pcl_lookup
 
 TOP_FINAL_SYNTH_INPUTS = $(filter-out $(TOP_LOOKUP_VIEWS)/%,$(TOP_SYNTH_INPUTS)) $(TOP_FINAL_VIEW_FILES)
 TOP_FINAL_PLACE_INPUTS = $(filter-out $(TOP_LOOKUP_VIEWS)/%,$(TOP_PLACE_INPUTS)) $(TOP_FINAL_VIEW_FILES)
-TOP_FINAL_CTS_INPUTS = $(TOP_FINAL_PLACE_INPUTS) flow/top/cts.tcl flow/top/stock_calls.tcl
+TOP_FINAL_CTS_INPUTS = $(TOP_FINAL_PLACE_INPUTS) $(addprefix flow/top/,cts.tcl pre_cts.tcl strip_clock.tcl stock_calls.tcl)
 TOP_FINAL_ROUTE_INPUTS = $(TOP_FINAL_CTS_INPUTS) $(TOP_FINAL_GDS) \
   $(addprefix flow/top/,antenna.tcl post_global_route.tcl route_image.tcl)
 
