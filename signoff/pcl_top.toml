@@ -27,7 +27,7 @@ name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
 # HARDENED PARTITION
 [[macro]]
 name = "pcl_lookup"
-lef = "build/lookup/final-views/pcl_lookup.lef"
+lef = "build/top-final/pcl_lookup.lef"
 gds = "build/lookup/results/ihp-sg13g2/pcl_lookup/base/6_final.gds"
 lib = { slow = "build/lookup/final-views/pcl_lookup_slow.lib", typical = "build/lookup/final-views/pcl_lookup_typ.lib", fast = "build/lookup/final-views/pcl_lookup_fast.lib" }
 

@@ -18,7 +18,9 @@ export SYNTH_HDL_FRONTEND = slang
 TOP_LOOKUP_VIEWS ?= build/lookup/results/ihp-sg13g2/pcl_lookup/base
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist
-export ADDITIONAL_LEFS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(TOP_LOOKUP_VIEWS)/pcl_lookup.lef
+# The partition's abstract is read with its bus pins cut back to the edge (partition_abstract.py).
+TOP_LOOKUP_LEF ?= build/top/pcl_lookup.lef
+export ADDITIONAL_LEFS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/lef/$(sram).lef) $(TOP_LOOKUP_LEF)
 # The partition's layout is merged only into the routed top. The trial placement leaves it empty.
 TOP_LOOKUP_GDS ?=
 export ADDITIONAL_GDS = $(foreach sram,$(TOP_SRAMS),$(SRAM_DIR)/gds/$(sram).gds) $(TOP_LOOKUP_GDS)
@@ -59,7 +61,7 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/scan_stitch.tcl
 # Repair buffers on nets to the bus strips can land over a partition, up to 1360 um from the nearest row.
 export TOP_MAX_DISPLACEMENT = 1500 1500
 export DETAIL_PLACEMENT_ARGS = -max_displacement {$(TOP_MAX_DISPLACEMENT)}

@@ -1,10 +1,11 @@
 source [file join [file dirname [info script]] stock_calls.tcl]
 
 # BUS STRIP FEEDS
-# The tree builder balances every branch to its latest one. Reached over the stock tree, the strips came last,
-# and it put 306 delay buffers on the other branches to match them, for a mean arrival of 8.6 ns. Each strip's
-# clock gate and valid flops are therefore fed by a repeater chain from the clock port before the tree is built,
-# so that they are early and the builder delays them instead. cts.tcl moves the chains to their final taps.
+# The tree builder balances every branch to its latest one, and the strips, 3.4 mm from the root, can be the
+# latest. In one run it put 306 delay buffers on the other branches to match them, for a mean arrival of 8.6 ns.
+# Each strip's clock gate and valid flops are therefore fed by a repeater chain from the clock port before the
+# tree is built, so that they are early and the builder delays them instead. cts.tcl moves the chains to their
+# final taps.
 set block [ord::get_db_block]
 set repeater [[ord::get_db] findMaster sg13g2_buf_16]
 set repeater_step [ord::microns_to_dbu 400]

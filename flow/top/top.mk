@@ -6,13 +6,14 @@ TOP_PARTITION_ONLY = rtl/pcl_lookup.sv rtl/pcl_key_builder.sv rtl/pcl_lookup_eng
 TOP_VERILOG ?= $(filter-out $(TOP_PARTITION_ONLY), \
   $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pcl_top.json"))["files"]))'))
 TOP_LOOKUP_VIEWS ?= build/lookup/results/ihp-sg13g2/pcl_lookup/base
-export TOP_VERILOG TOP_LOOKUP_VIEWS
+TOP_LOOKUP_LEF = $(TOP_WORK)/pcl_lookup.lef
+export TOP_VERILOG TOP_LOOKUP_VIEWS TOP_LOOKUP_LEF
 
 # INPUTS BY STAGE
-TOP_SYNTH_INPUTS = $(TOP_VERILOG) $(TOP_CONFIG) flow/top/func.sdc flow/common/orfs.mk flow/top/top.mk \
+TOP_SYNTH_INPUTS = $(TOP_VERILOG) $(TOP_CONFIG) flow/top/func.sdc flow/common/orfs.mk flow/top/top.mk flow/top/partition_abstract.py \
   $(addprefix $(TOP_LOOKUP_VIEWS)/,pcl_lookup.lef pcl_lookup_slow.lib pcl_lookup_fast.lib pcl_lookup_typ.lib)
 TOP_PLACE_INPUTS = $(TOP_SYNTH_INPUTS) flow/common/tracks.tcl flow/common/scan_procs.tcl flow/lookup/scan_replace.tcl \
-  $(addprefix flow/top/,fastroute.tcl floorplan.tcl tapcell.tcl pdn.tcl global_place.tcl scan_stitch.tcl detail_place.tcl place_check.tcl \
+  $(addprefix flow/top/,fastroute.tcl floorplan.tcl tapcell.tcl pdn.tcl scan_stitch.tcl detail_place.tcl place_check.tcl \
   place_image.tcl)
 
 TOP_SYNTH_STAMP := $(TOP_STAMPS)/synth-$(call content_hash,$(TOP_SYNTH_INPUTS),$(TOP_VERILOG) $(TOP_LOOKUP_VIEWS))
@@ -30,6 +31,8 @@ place-top: $(TOP_PLACE_STAMP)
 $(TOP_SYNTH_STAMP): | views-lookup
 	@for file in $(TOP_SYNTH_INPUTS); do test -f $$file || { echo "missing input $$file"; exit 1; }; done
 	rm -rf $(TOP_STAMPS) $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
+	mkdir -p $(TOP_WORK)
+	python3 flow/top/partition_abstract.py $(TOP_LOOKUP_VIEWS)/pcl_lookup.lef $(TOP_LOOKUP_LEF)
 	$(call TOP_ORFS,do-yosys-canonicalize do-yosys do-1_synth)
 	mkdir -p $(TOP_STAMPS) && touch $@
 
@@ -70,7 +73,8 @@ TOP_FINAL_PLACE_STAMP := $(TOP_FINAL_STAMPS)/place-$(call content_hash,$(TOP_FIN
 TOP_FINAL_CTS_STAMP := $(TOP_FINAL_STAMPS)/cts-$(call content_hash,$(TOP_FINAL_CTS_INPUTS),$(TOP_VERILOG) $(TOP_FINAL_VIEWS))
 TOP_FINAL_ROUTE_STAMP := $(TOP_FINAL_STAMPS)/route-$(call content_hash,$(TOP_FINAL_ROUTE_INPUTS),$(TOP_VERILOG) $(TOP_FINAL_VIEWS))
 
-TOP_FINAL_ORFS = $(call orfs_make,$(TOP_FINAL_WORK),$(TOP_CONFIG),TOP_LOOKUP_VIEWS=$(TOP_FINAL_VIEWS) \
+TOP_FINAL_LEF = $(TOP_FINAL_WORK)/pcl_lookup.lef
+TOP_FINAL_ORFS = $(call orfs_make,$(TOP_FINAL_WORK),$(TOP_CONFIG),TOP_LOOKUP_VIEWS=$(TOP_FINAL_VIEWS) TOP_LOOKUP_LEF=$(TOP_FINAL_LEF) \
   TOP_LOOKUP_GDS=$(TOP_FINAL_GDS) $(1))
 
 .PHONY: cts-top route-top clean-top-final
@@ -82,6 +86,8 @@ $(TOP_FINAL_SYNTH_STAMP): | final-views-lookup
 	@for file in $(TOP_FINAL_SYNTH_INPUTS); do test -f $$file || { echo "missing input $$file"; exit 1; }; done
 	rm -rf $(TOP_FINAL_STAMPS) $(TOP_FINAL_WORK)/results $(TOP_FINAL_WORK)/logs $(TOP_FINAL_WORK)/reports \
 	  $(TOP_FINAL_WORK)/objects
+	mkdir -p $(TOP_FINAL_WORK)
+	python3 flow/top/partition_abstract.py $(TOP_FINAL_VIEWS)/pcl_lookup.lef $(TOP_FINAL_LEF)
 	$(call TOP_FINAL_ORFS,do-yosys-canonicalize do-yosys do-1_synth)
 	mkdir -p $(TOP_FINAL_STAMPS) && touch $@
 
