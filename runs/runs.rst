@@ -10,17 +10,18 @@ the worst over all corners. The top's first route gives the figures of its
 clock tree stage (propagated clocks, placement parasitics), the global route
 overflow and the detailed router's open violations.
 
-==================  ==========  =========  ========  ========  =======  ========  =======  ============================
-run                 level       stage      WNS (ns)  TNS (ns)  hold     overflow  DRC      standard-cell area
-==================  ==========  =========  ========  ========  =======  ========  =======  ============================
-trial synthesis     pcl_lookup  synthesis  n/a       n/a       n/a      n/a       n/a      128,005 um² (Yosys, typical)
-lookup trial place  pcl_lookup  3_place    +1.243    0         not run  0         not run  189,536 um², 26.3% of rows
-top trial place     pcl_top     3_place    +0.127    0         not run  0         not run  131,811 um², 2.5% of rows
-lookup first route  pcl_lookup  6_final    +1.111    0         +0.040   0         0        229,705 um² (sign-off)
-top first route     pcl_top     4_cts      -0.149    -2.8      +0.050   847       34 open  180,767 um², 3.4% of rows
-==================  ==========  =========  ========  ========  =======  ========  =======  ============================
+===================  ==========  =========  ========  ========  =======  ========  =======  ============================
+run                  level       stage      WNS (ns)  TNS (ns)  hold     overflow  DRC      standard-cell area
+===================  ==========  =========  ========  ========  =======  ========  =======  ============================
+trial synthesis      pcl_lookup  synthesis  n/a       n/a       n/a      n/a       n/a      128,005 um² (Yosys, typical)
+lookup trial place   pcl_lookup  3_place    +1.243    0         not run  0         not run  189,536 um², 26.3% of rows
+top trial place      pcl_top     3_place    +0.127    0         not run  0         not run  131,811 um², 2.5% of rows
+lookup first route   pcl_lookup  6_final    +1.111    0         +0.040   0         0        229,705 um² (sign-off)
+top first route      pcl_top     4_cts      -0.149    -2.8      +0.050   847       34 open  180,767 um², 3.4% of rows
+lookup second route  pcl_lookup  6_final    +1.103    0         +0.044   0         0        232,024 um² (sign-off)
+===================  ==========  =========  ========  ========  =======  ========  =======  ============================
 
 Records: ``trial_synthesis.rst``, ``lookup_trial_place.rst``,
-``top_trial_place.rst``, ``lookup_first_route.rst``, ``top_first_route.rst``
-and ``bench_rtl.rst`` (the testbench's first run on the RTL). Pictures: ``pcl_lookup_place.png``,
+``top_trial_place.rst``, ``lookup_first_route.rst``, ``top_first_route.rst``,
+``lookup_second_route.rst`` and ``bench_rtl.rst`` (the testbench's first run on the RTL). Pictures: ``pcl_lookup_place.png``,
 ``pcl_top_place.png`` and ``pcl_lookup_route.png``.

@@ -1,5 +1,7 @@
 include = "signoff/pcl_top.limits.toml"
 design = "designs/pcl_top.json"
+# The top is seven times the partition's area, with four partition layouts inside it.
+patience = 4
 
 [files]
 synth = "build/top-final/results/ihp-sg13g2/pcl_top/base/1_2_yosys.v"

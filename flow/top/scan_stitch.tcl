@@ -64,6 +64,72 @@ dict for {chain flops} $members {
   }
 }
 
+# HOPS ACROSS THE PARTITIONS
+# A hop between flops above the spine on either side of a partition, such as from one bus strip to the other,
+# would get its repair buffers on the straight line between them, in the 30 um channels between the
+# partitions, and its route over the partitions. Such a hop gets repeaters of its own down to the spine, along
+# it under the partitions and up to the next flop.
+set partition_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "pcl_lookup"} {
+    lappend partition_boxes [$inst getBBox]
+  }
+}
+set spine_y [expr {[[lindex $partition_boxes 0] yMin] - [ord::microns_to_dbu [expr {$::env(TOP_LOOKUP_HALO) + 10}]]}]
+set hop_step [ord::microns_to_dbu 400]
+set hop_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set ::hop_count 0
+
+proc route_around {net inst} {
+  upvar 1 partition_boxes partition_boxes spine_y spine_y hop_step hop_step hop_buffer hop_buffer block block
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} return
+  lassign [centre $driver] start_x start_y
+  lassign [centre $inst] end_x end_y
+  set crossed 0
+  foreach box $partition_boxes {
+    if {min($start_y, $end_y) > [$box yMin] && min($start_x, $end_x) < [$box xMin] && max($start_x, $end_x) > [$box xMax]} {
+      set crossed 1
+    }
+  }
+  if {!$crossed} return
+
+  set first_leg [expr {$start_y - $spine_y}]
+  set second_leg [expr {abs($end_x - $start_x)}]
+  set length [expr {$first_leg + $second_leg + $end_y - $spine_y}]
+  set count [expr {int(ceil(double($length) / $hop_step))}]
+  set scd [$inst findITerm SCD]
+  $scd disconnect
+  for {set index 1} {$index < $count} {incr index} {
+    set distance [expr {double($length) * $index / $count}]
+    if {$distance <= $first_leg} {
+      set x $start_x
+      set y [expr {$start_y - $distance}]
+    } elseif {$distance <= $first_leg + $second_leg} {
+      set x [expr {$start_x + ($end_x < $start_x ? -1 : 1) * ($distance - $first_leg)}]
+      set y $spine_y
+    } else {
+      set x $end_x
+      set y [expr {$spine_y + ($distance - $first_leg - $second_leg)}]
+    }
+    set name scan_hop_$::hop_count
+    incr ::hop_count
+    set repeater [odb::dbInst_create $block $hop_buffer $name]
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net]
+    [$repeater findITerm X] connect $net
+    $repeater setLocation [expr {int($x)}] [expr {int($y)}]
+    $repeater setPlacementStatus PLACED
+  }
+  $scd connect $net
+  utl::info FLW 984 "Scan hop to [$inst getName] runs under the partitions through [expr {$count - 1}] repeaters."
+}
+
 # CHAINS
 # Each chain starts at its scan_in pin and steps to the nearest flop left, which keeps the shift hops short. The
 # flops lie in three clusters far apart (the spine and the two bus strips), so a chain crosses the die at most
@@ -98,6 +164,7 @@ dict for {chain flops} $members {
   set previous [port_net "scan_in\[$chain\]"]
   foreach inst $order {
     connect_input $inst SCD $previous
+    route_around $previous $inst
     set previous [output_net $inst]
   }
 
