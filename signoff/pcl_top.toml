@@ -46,3 +46,21 @@ scheme = "synchroniser"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "both reset pins are sampled by two-flop synchronizers in each clock that uses them"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["lost_gray", "u_cmd_fifo.lost_gray", "u_cmd_fifo.read_gray", "u_cmd_fifo.u_write_pointer_sync.d", "u_cmd_fifo.write_gray[0]", "u_write_engine.bank_sel"]
+modes = ["func"]
+reason = "the command FIFO's pointers and its lost-entry count cross in Gray code, and the bank selects are read as a status word, each through a two-flop synchronizer in the reading clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cmd_fifo.g_entry[*].stored"]
+modes = ["func"]
+reason = "a FIFO entry is held from its write until the core side has seen the write pointer pass it through the synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["res_data[29]", "res_data[30]", "res_data[31]"]
+reason = "reserved bits of the result word, which the interface specifies as 0"

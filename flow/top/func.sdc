@@ -14,6 +14,13 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# TEST CONTROLS
+# The flow leaves scan_en and test_mode free, so that shift paths are timed at this period and get hold repair.
+# Sign-off holds both low in this mode.
+if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}] ;# functional mode
+}
+
 # BOUNDARY
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]

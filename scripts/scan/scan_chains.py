@@ -5,7 +5,7 @@ import sys
 
 FLOP = re.compile(r"sg13g2_sdf")
 ANY_FLOP = re.compile(r"sg13g2_s?df")
-BUFFER = re.compile(r"sg13g2_buf_")
+BUFFER = re.compile(r"sg13g2_(buf_|dlygate)")  # hold repair puts delay cells into chains
 INVERTER = re.compile(r"sg13g2_inv_")
 CELL_OUTPUTS = {"Q", "X", "Y", "L_HI", "L_LO", "GCLK", "A_DOUT"}
 
