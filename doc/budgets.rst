@@ -186,3 +186,54 @@ Not checked yet:
   budgets read again against the tree's mean arrival, setup keeps 0.31 ns on
   the reset bypass and more elsewhere, and hold keeps 0.05 ns at both corners
   against zero external delay, all on the placement's estimate.
+
+First flat timing
+=================
+
+``make flat-timing`` timed ``pcl_top`` flat on the layouts of the top's
+second route and the partition's second route, with the routed partition
+netlist and its extracted parasitics in all four instances, one ``sta``
+session a corner (``doc/flat_timing.rst``). Each figure below is the worst
+of the four instances, in ns from that instance's mean clock arrival. "Used"
+is the external delay that the flat design takes at the pin, to be held
+within the budget, and "early" the earliest arrival, to be held at or above
+the budget's minimum of 0.
+
+==============  ======  =================  =========  =================  =========
+group           budget  used, slow         early      used, fast         early
+==============  ======  =================  =========  =================  =========
+header in       5.0     6.674 (u_lookup0)  -0.088     5.456 (u_lookup0)  -0.057
+header out      5.0     4.856 (u_lookup2)  0.206      4.683 (u_lookup2)  0.172
+control in      5.8     5.907 (u_lookup0)  0.741      2.530 (u_lookup0)  0.237
+result out      6.4     5.237 (u_lookup3)  -0.431     2.203 (u_lookup3)  -0.170
+bus in          5.6     1.979 (u_lookup3)  -0.173     0.762 (u_lookup3)  -0.080
+bus out         5.6     1.804 (u_lookup2)  0.061      0.810 (u_lookup3)  0.008
+scan in         5.9     6.320 (u_lookup0)  0.350      5.287 (u_lookup0)  0.089
+scan out        5.9     4.284 (u_lookup3)  0.150      4.507 (u_lookup3)  0.153
+test in         4.971   6.984 (u_lookup3)  0.280      5.701 (u_lookup3)  0.063
+reset in        5.8     3.438 (u_lookup3)  1.357      1.502 (u_lookup3)  0.454
+==============  ======  =================  =========  =================  =========
+
+The flat design meets setup at both corners (worst +0.651 ns slow, +2.609 ns
+fast) and misses hold by 0.172 ns at the slow corner (``scan_in[4]`` into a
+scan input of ``u_resolve``) and 0.126 ns at the fast corner
+(``u_lookup1`` ``lk_id_b[2]`` into ``u_resolve.key_entry[2]``). What the
+run shows for the revision:
+
+- ``hdr_*`` inputs use up to 6.674 ns against 5.0, so the crossing from
+  the die's edge to the partition pins takes up to 2.07 ns beyond the top's
+  4.6 ns, against the 0.4 ns estimate. The outer instances are worst, as
+  derived. The paths have not been read in detail yet.
+- ``control in`` takes 5.907 ns on ``u_lookup0`` only, 0.107 ns over.
+- ``scan_in`` of ``u_lookup0`` comes from the die's edge and uses 6.32 ns
+  against 5.9. The links between instances use at most 2.9 ns.
+- ``scan_en`` and ``test_mode`` are timed here with both free, which sign-off
+  never does in ``func``. They use up to 6.984 ns against 4.971.
+- The early figures of ``lk_*`` (to -0.431 ns) and of the bus inputs (to
+  -0.173 ns) are below the partition's minimum of 0. The top reads the
+  partition's Liberty view, whose clock-to-output is larger than the flat
+  path, and its hold repair therefore left these paths short.
+
+This is the starting point of the record. The budgets are revised once from
+it, and the figures before and after the revision are then given here port
+by port.
