@@ -58,3 +58,59 @@ the shape stays under the abstract's Metal5 obstruction. In addition, the
 strips get a repeater feed from the clock port before the tree is built
 (``pre_cts.tcl``), so that they are early for the tree builder, which then
 delays them rather than every other branch.
+
+Scan hops and channels
+======================
+
+The next route stopped at 197 shorts on Metal3 between three repair buffers
+of one net and the partitions' obstructions. The core-clock chain hops once
+from the west bus strip to the east one, and the long-wire repair had put
+its buffers on the straight line between them, in the 30 um channels
+between the partitions::
+
+    net5080   wire5080 sg13g2_buf_8 A 5180 1564
+              wire5081 sg13g2_buf_8 X 3480 1564
+
+Blocking the channels sent the hold buffers of the bus bits between
+neighbouring partitions to the spine, 760 um below, and global routing
+overflowed by 43,173. The channels stay open, and a scan hop that crosses a
+partition above the spine now gets repeaters of its own down the strip,
+along the spine and up the far strip (``scan_stitch.tcl``, one hop with 21
+repeaters).
+
+Route
+=====
+
+The run took 95 minutes on 6 threads. Global routing ended with an overflow
+of 865 at the top of the east strip's span, and the detailed router reached
+0 violations. Antenna repair after detailed routing then ran five rounds
+(623, 19, 5, 5 and 6 violations) with a detailed route each, and left three
+nets, which sign-off also reports.
+
+========================================  ===========  ===========
+item (flow's reports)                     first route  this run
+========================================  ===========  ===========
+global route overflow                     847          865
+router violations at the end              34 (open)    0
+hold buffers after the tree               1,213        1,318
+antenna nets left after repair            not run      3
+========================================  ===========  ===========
+
+The GDS, netlist, SPEF and SDC are written to ``build/top-final``. The sign-off run of this layout is recorded in
+``runs/signoff_top.rst``.
+
+Restored results
+================
+
+After the route, an edit of ``flow/top/func.sdc`` (case analysis under
+sign-off only) changed the top's input hash, and ``make scan-shift-final``
+started the top again from synthesis, which empties ``build/top-final``'s
+results before it runs. It was stopped in synthesis. The routed database was
+taken back from the sign-off tool's copy of it
+(``build/signoff/pcl_top/layout/final.odb``, read from ``6_final.odb`` at
+the start of a sign-off run), its constraints written again from
+``func.sdc``, and ``make do-6_report do-gds`` wrote the SPEF, netlist and
+GDS again. The sign-off run and the scan shift simulation of the top read
+these restored files. Flat timing and the target checks had read the
+original ones just before. A clean ``make
+route-top`` rebuilds them, since the flow's part of the SDC did not change.
