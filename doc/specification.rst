@@ -558,9 +558,9 @@ where Metal5 is the only free layer.
 Outline at RTL freeze
 ---------------------
 
-The routed partition of the first full pass holds 229,705 um² of standard
-cells (12,578 cells, fill excluded) in a free area of 728,782 um², which is
-31.5%. At 50% the same cells need 459,410 um² of free area. We compared the
+The routed partition of the first full pass holds 232,024 um² of standard
+cells (12,718 cells, fill excluded) in a free area of 728,782 um², which is
+31.8%. At 50% the same cells need 464,048 um² of free area. We compared the
 macro arrangements that keep the four instances in a row:
 
 =====================  ==================  ==============  ====================  ============

@@ -8,7 +8,10 @@ ideal clocks and placement parasitics. A routed run gives sign-off's own
 figures, with propagated clocks and extracted parasitics, and its hold is
 the worst over all corners. The top's first route gives the figures of its
 clock tree stage (propagated clocks, placement parasitics), the global route
-overflow and the detailed router's open violations.
+overflow and the detailed router's open violations. The top's second
+route gives sign-off's timing, the flow's overflow and area, and the
+detailed router's violations in the DRC column, since the deck's run on it
+had not finished when it was recorded.
 
 ===================  ==========  =========  ========  ========  =======  ========  =======  ============================
 run                  level       stage      WNS (ns)  TNS (ns)  hold     overflow  DRC      standard-cell area
@@ -19,9 +22,11 @@ top trial place      pcl_top     3_place    +0.127    0         not run  0      
 lookup first route   pcl_lookup  6_final    +1.111    0         +0.040   0         0        229,705 um² (sign-off)
 top first route      pcl_top     4_cts      -0.149    -2.8      +0.050   847       34 open  180,767 um², 3.4% of rows
 lookup second route  pcl_lookup  6_final    +1.103    0         +0.044   0         0        232,024 um² (sign-off)
+top second route     pcl_top     6_final    +0.489    0         -0.082   865       0        199,863 um² (flow)
 ===================  ==========  =========  ========  ========  =======  ========  =======  ============================
 
 Records: ``trial_synthesis.rst``, ``lookup_trial_place.rst``,
 ``top_trial_place.rst``, ``lookup_first_route.rst``, ``top_first_route.rst``,
-``lookup_second_route.rst`` and ``bench_rtl.rst`` (the testbench's first run on the RTL). Pictures: ``pcl_lookup_place.png``,
-``pcl_top_place.png`` and ``pcl_lookup_route.png``.
+``lookup_second_route.rst``, ``top_second_route.rst``, ``signoff_lookup.rst``,
+``signoff_top.rst`` and ``bench_rtl.rst`` (the testbench's first run on the RTL). Pictures: ``pcl_lookup_place.png``,
+``pcl_top_place.png``, ``pcl_lookup_route.png`` and ``pcl_top_route.png``.

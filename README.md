@@ -12,54 +12,83 @@ its own clock and the outer stages of the packet-buffer write bus. The
 specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`.
 
-![pcl_top after trial placement](runs/pcl_top_place.png)
+![pcl_top routed](runs/pcl_top_route.png)
 
 The routed partition is in `runs/pcl_lookup_route.png`.
 
-The design is past its trial netlist: full RTL and testbench, both levels
-placed on the planned floorplan at 87.5 MHz, and the partition routed to GDS
-with one whole sign-off run (SIGNOFF FAIL, three checks open). The top's
-first route was still running when this was written. The design is not
-signed off, and RTL freeze has not been declared.
+Both levels are routed to GDS. The partition's whole sign-off run gives
+SIGNOFF PASS. The top's whole run had passed 20 checks and failed 5 when
+this was written, with IR drop, LVS and DRC still running. Its misses are
+listed below and in `signoff/pending`. The design is not signed off.
+
+## RTL freeze
+
+The RTL is frozen from this revision on. Later RTL changes need a reason from
+a report, a review or a failing test. Line and branch coverage (at least 90%)
+is part of `make check`: 100% of lines and 99.3% of branches on the
+partition, 99.3% and 98.8% on the top. The outline is derived from the
+measured cell area in the specification (Floorplan, Outline at RTL freeze)
+and frozen as:
+
+| level | width | height | area |
+|---|---|---|---|
+| `pcl_lookup` | 1670.40 um | 1360.80 um | 2.273 mm² |
+| `pcl_top` | 6970 um | 2170 um | 15.125 mm² |
+
+At 50% utilization the partition's 232,024 um² of routed cells would need
+464,048 um² of free core. No macro arrangement that keeps the four instances
+in a row and the die near 3 to 1 gets there, so the partition stays at 31.8%.
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 87.5 MHz, setup uncertainty 0.35 ns, 5% derate | partition +1.111 ns (sign-off, extracted); top +0.127 ns at placement | lookup first route, top trial place |
-| hold, every corner | 50 ps uncertainty | partition +0.040 ns (sign-off); top not yet routed | lookup first route |
-| partition DRC and LVS | no marker, no waiver | 0 markers, LVS clean | lookup first route |
-| APB and scan clocks | 50 MHz asynchronous, 25 MHz shift | constrained in `func` and `shift`; early constraint checks pass | `make check` |
-| port budgets | 4.6 / 5.1 / 5.7 / 8 ns | in the SDC; partition budgets in `doc/budgets.rst` | `make check` (early) |
+| core clock, slow corner (1.08 V, 125 C) | 87.5 MHz, setup uncertainty 0.35 ns, 5% derate | partition +1.103 ns; top +0.489 ns; flat +0.651 ns | sign-off runs, flat timing |
+| hold, every corner | 50 ps uncertainty | partition +0.044 ns; top -0.082 ns (9 endpoints, open); flat -0.172 ns slow, -0.126 ns fast (open) | sign-off runs, flat timing |
+| port budgets, one constraint set for four instances | derived, confirmed by flat timing | 14 of 40 pin groups over budget or early at the slow corner, 13 at the fast (open, revision next) | flat timing, `doc/budgets.rst` |
+| DRC and LVS | no marker, no waiver | partition 0 markers, LVS clean; top not finished (see open items) | sign-off runs |
+| antenna | the kit's rules | partition clean; top 3 nets at ratios 214 to 250 against 200 (open) | sign-off runs |
+| APB and scan clocks | 50 MHz asynchronous, 25 MHz shift | both modes timed at every corner | sign-off runs |
 | throughput | 500 keys per 1000 cycles | 500 | testbench `test=workload` |
-| lookup latency | at most 28 cycles | 27 (largest over all runs) | testbench, all runs |
-| bus latency | exactly 6 cycles | 6 | testbench `test=bus` and others |
-| outline | about 3 to 1 | 6970 x 2170 um, 3.21 to 1 | top trial place |
-| partition utilization | 50% at RTL freeze | 28% (open) | lookup trial place |
-| channels between instances | at most 40 um | 30.2 um | top trial place |
-| routing layers | Metal5 in the partition, TopMetal1 at the top | as specified | floorplan check |
-| static IR drop | 3% (2.0% partition, 1.0% top) | partition 0.096% fed at its pins; top not analysed | lookup first route |
-| cells | about 15,000 partition, 10,000 top | 10,925 and 5,909 placed | lookup and top trial place |
+| lookup latency | at most 28 cycles | 27 (largest over all runs) | testbench |
+| bus latency | exactly 6 cycles | 6 | testbench |
+| outline | about 3 to 1 | 6970 x 2170 um, 3.21 to 1 | `make targets` |
+| partition utilization | 50% at RTL freeze | 31.8% (open, see RTL freeze) | `make targets` |
+| channels between instances | at most 40 um | 30.24 um | `make targets` |
+| routing layers | Metal5 in the partition, TopMetal1 at the top | partition none above Metal5, top none above TopMetal1 | sign-off runs |
+| static IR drop | 3% (2.0% partition, 1.0% top) | partition 0.115%; top not finished | sign-off runs |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | 0 markers | `make targets` |
+| clock insertion and skew | own bars: skew 0.5 ns, insertion 2.5 ns partition, 6.0 ns top | partition 1.83 ns, 0.15 ns; top 5.30 ns, skew 1.35 ns (open) | `make targets`, slow corner |
+| scan | full scan, chains stitched by location | 4 x 441 in the partition, 4 x 1764 through the partitions, 968 and 468 at the top; every chain shifts on the routed netlists | `make scan-shift-final` |
+| reset | no control output unknown after reset | passes | `make xcheck` |
+| coverage | 90% of lines and branches | partition 100% and 99.3%, top 99.3% and 98.8% | `make check` |
+| cells | about 15,000 partition, 10,000 top | 12,718 and 10,565 standard cells routed | flow reports |
 
-Run records are in `runs/`. Every timing figure rests on placement
-parasitics and the SRAMs' own Liberty models, and the top's figures on
-trial partition views from the placed partition, so all are estimates.
+Figures marked sign-off come from the sign-off tool's runs on the routed
+layouts, with extracted parasitics, and the SRAM figures rest on the kit's
+Liberty models. The run records are in `runs/`.
 
 ## Open items
 
-- Partition utilization is 28% against 50%, since the logic came out at
-  about 8,300 cells at synthesis against the planned 15,000. The outline, set now by the
-  macro stack, is fixed at RTL freeze from the measured area.
-- The partition's sign-off run leaves routing (bus jogs on TopMetal1 over
-  SRAM B), electrical (one SRAM address slew, three scan ports without a
-  buffer) and record open, each in `signoff/pending`.
-- The top's routing, its sign-off run, flat timing per instance at both
-  corners, the budget revision and the clock slew and skew checks of our own
-  are not done yet.
+- The top's sign-off run leaves hold at the fast and slow corners (scan
+  input paths into the resolve logic), removal in shift, slew and
+  capacitance on long spine nets and the final table's address pins, one
+  scan port without a buffer and three antenna misses open. No repair runs
+  on the routed top yet; these need an ECO stage on its routed database.
+- Flat timing shows hold misses between the partitions and the resolve
+  logic, and header, control, scan and test inputs over their budgets
+  (`doc/budgets.rst`, First flat timing). The single revision of the budgets
+  comes next.
+- The top's registers on `clk` spread over 1.35 ns at the slow corner. The
+  bus strips are fed to the mean arrival, but the spine registers spread by
+  about 1 ns among themselves.
+- Partition utilization is 31.8% against 50% (see RTL freeze).
 - The bus band is 360 um, twice the plan's 180 um (see the partition
   placement record).
 - Mutant survivors are listed in `runs/bench_rtl.rst`.
-- Items that are known to miss stand in `signoff/pending`.
+- The top's IR drop, LVS and DRC checks had not finished when this was
+  written (the DRC deck runs in `build/signoff/pcl_top-drc` on its own).
+- Every miss stands with its figure in `signoff/pending`.
 
 ## Building and testing
 
@@ -78,6 +107,19 @@ checks below.
   simulation (`make xcheck`) and the scan shift simulation through every
   chain of both placed netlists (`make scan-shift`), each also run on a
   broken copy where it must fail.
-- `make signoff` rebuilds both levels to GDS and runs the sign-off tool on
-  each, with the own checks. It takes hours and runs outside CI.
+- `make signoff` rebuilds both levels to GDS (`route-lookup`,
+  `final-views-lookup`, `route-top`) and runs the sign-off tool on each level,
+  then the project's own checks: the four-state simulation, the scan shift
+  simulation on the routed netlists (`make scan-shift-final`), flat timing
+  per instance at the slow and fast corners (`make flat-timing`, described in
+  `doc/flat_timing.rst`) and the targets that the sign-off tool does not
+  measure (`make targets`: utilization, channels, outline aspect, clock
+  insertion and skew, TopMetal2 spacing, clock-path slew). Each own check
+  also has a negative run on a broken input. It takes hours and runs outside
+  CI.
+- The hand-off views are in `build/`: the top's GDS, netlist, SPEF and SDC
+  under `build/top-final/results/ihp-sg13g2/pcl_top/base/` (`6_final.*`),
+  the partition's GDS, netlist, SPEF and SDC under
+  `build/lookup/results/ihp-sg13g2/pcl_lookup/base/` and its LEF and Liberty
+  (one session a corner) under `build/lookup/final-views/`.
 - `.ci/run` installs what the scripts need and calls `make check`.
