@@ -43,11 +43,15 @@ Causes, as far as they were read:
   are for an ECO stage on the routed database.
 - Antenna: five rounds of repair after detailed routing left three bus nets
   between partitions, each at a hold buffer.
-- Shorts: the row at y 1840.86 um, in which the strips' clock gates are
+- Shorts: the row at y 1840.86 um, in which the strips' clock gates were
   fixed before ``cut_rows``, was left whole, and its Metal1 rails cross all
-  four partitions.
+  four partitions (``ROW_484``, 10.08 to 6959.52 um). ``tapcell.tcl`` now
+  cuts the rows first. The trial top then has no row over a partition, and
+  the next route of the top takes the change.
 - Port skew: the frame registers sit on the spine's latest branch, 0.71 ns
   after the mean. Our own target check gives the top's registers a spread of
   1.35 ns.
+
+IR drop passed after 2,150 s (static, fed at the top's TopMetal2 pins).
 
 Every miss stands in ``signoff/pending`` with its figure.

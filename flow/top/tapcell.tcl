@@ -18,6 +18,11 @@ foreach inst [$block getInsts] {
     [ord::dbu_to_microns [expr {min([$box yMax] + $halo, [$core yMax])}]]]
 }
 
+# ROWS UNDER MACROS
+# The rows are cut before the gates below are fixed. Cut afterwards, the row that holds the gates stayed whole, and
+# its Metal1 rails crossed all four partitions (8 shorts at sign-off).
+cut_rows
+
 # BUS STAGE CLOCK GATES
 # The placer pulls each outer stage's clock gate towards the spine by its test enable, below the strip. The gate
 # is fixed in the middle of its strip at the height of the bus pins, where its gated clock reaches every flop.
@@ -51,5 +56,3 @@ foreach {stage pins x} [list \
     }
   }
 }
-
-cut_rows

@@ -17,8 +17,8 @@ specification is `doc/specification.rst`, the ports and registers are in
 The routed partition is in `runs/pcl_lookup_route.png`.
 
 Both levels are routed to GDS. The partition's whole sign-off run gives
-SIGNOFF PASS. The top's whole run had passed 20 checks and failed 5 when
-this was written, with IR drop, LVS and DRC still running. Its misses are
+SIGNOFF PASS. The top's whole run had passed 21 checks and failed 5 when
+this was written, with LVS and DRC still running. Its misses are
 listed below and in `signoff/pending`. The design is not signed off.
 
 ## RTL freeze
@@ -56,7 +56,7 @@ in a row and the die near 3 to 1 gets there, so the partition stays at 31.8%.
 | partition utilization | 50% at RTL freeze | 31.8% (open, see RTL freeze) | `make targets` |
 | channels between instances | at most 40 um | 30.24 um | `make targets` |
 | routing layers | Metal5 in the partition, TopMetal1 at the top | partition none above Metal5, top none above TopMetal1 | sign-off runs |
-| static IR drop | 3% (2.0% partition, 1.0% top) | partition 0.115%; top not finished | sign-off runs |
+| static IR drop | 3% (2.0% partition, 1.0% top) | partition 0.115%; top passes (sign-off, within its 1.0%) | sign-off runs |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | 0 markers | `make targets` |
 | clock insertion and skew | own bars: skew 0.5 ns, insertion 2.5 ns partition, 6.0 ns top | partition 1.83 ns, 0.15 ns; top 5.30 ns, skew 1.35 ns (open) | `make targets`, slow corner |
 | scan | full scan, chains stitched by location | 4 x 441 in the partition, 4 x 1764 through the partitions, 968 and 468 at the top; every chain shifts on the routed netlists | `make scan-shift-final` |
@@ -86,7 +86,7 @@ Liberty models. The run records are in `runs/`.
 - The bus band is 360 um, twice the plan's 180 um (see the partition
   placement record).
 - Mutant survivors are listed in `runs/bench_rtl.rst`.
-- The top's IR drop, LVS and DRC checks had not finished when this was
+- The top's LVS and DRC checks had not finished when this was
   written (the DRC deck runs in `build/signoff/pcl_top-drc` on its own).
 - Every miss stands with its figure in `signoff/pending`.
 
