@@ -53,5 +53,10 @@ Causes, as far as they were read:
   1.35 ns.
 
 IR drop passed after 2,150 s (static, fed at the top's TopMetal2 pins).
+LVS compared every level but failed at the partitions' edges, from the same
+uncut row::
+
+    FAIL  lvs          11 of 12 items passed, 2748 s
+            fail macro/pcl_lookup: 17928 faults at the macro's edge: a wire touches its inner Metal1 at (4335.36, 1840.86), ...
 
 Every miss stands in ``signoff/pending`` with its figure.

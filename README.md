@@ -17,8 +17,8 @@ specification is `doc/specification.rst`, the ports and registers are in
 The routed partition is in `runs/pcl_lookup_route.png`.
 
 Both levels are routed to GDS. The partition's whole sign-off run gives
-SIGNOFF PASS. The top's whole run had passed 21 checks and failed 5 when
-this was written, with LVS and DRC still running. Its misses are
+SIGNOFF PASS. The top's whole run had passed 21 checks and failed 6 when
+this was written, with DRC still running. Its misses are
 listed below and in `signoff/pending`. The design is not signed off.
 
 ## RTL freeze
@@ -46,7 +46,7 @@ in a row and the die near 3 to 1 gets there, so the partition stays at 31.8%.
 | core clock, slow corner (1.08 V, 125 C) | 87.5 MHz, setup uncertainty 0.35 ns, 5% derate | partition +1.103 ns; top +0.489 ns; flat +0.651 ns | sign-off runs, flat timing |
 | hold, every corner | 50 ps uncertainty | partition +0.044 ns; top -0.082 ns (9 endpoints, open); flat -0.172 ns slow, -0.126 ns fast (open) | sign-off runs, flat timing |
 | port budgets, one constraint set for four instances | derived, confirmed by flat timing | 14 of 40 pin groups over budget or early at the slow corner, 13 at the fast (open, revision next) | flat timing, `doc/budgets.rst` |
-| DRC and LVS | no marker, no waiver | partition 0 markers, LVS clean; top not finished (see open items) | sign-off runs |
+| DRC and LVS | no marker, no waiver | partition 0 markers, LVS clean; top LVS fails at the partitions' edges from one uncut row (fixed for the next route), DRC not finished | sign-off runs |
 | antenna | the kit's rules | partition clean; top 3 nets at ratios 214 to 250 against 200 (open) | sign-off runs |
 | APB and scan clocks | 50 MHz asynchronous, 25 MHz shift | both modes timed at every corner | sign-off runs |
 | throughput | 500 keys per 1000 cycles | 500 | testbench `test=workload` |
@@ -75,6 +75,9 @@ Liberty models. The run records are in `runs/`.
   capacitance on long spine nets and the final table's address pins, one
   scan port without a buffer and three antenna misses open. No repair runs
   on the routed top yet; these need an ECO stage on its routed database.
+- The Metal1 rails of one row of the top cross all four partitions, which
+  gives 8 shorts and LVS faults at the partitions' edges. `tapcell.tcl` now
+  cuts that row, and the next route of the top takes the change.
 - Flat timing shows hold misses between the partitions and the resolve
   logic, and header, control, scan and test inputs over their budgets
   (`doc/budgets.rst`, First flat timing). The single revision of the budgets
@@ -86,7 +89,7 @@ Liberty models. The run records are in `runs/`.
 - The bus band is 360 um, twice the plan's 180 um (see the partition
   placement record).
 - Mutant survivors are listed in `runs/bench_rtl.rst`.
-- The top's LVS and DRC checks had not finished when this was
+- The top's DRC check had not finished when this was
   written (the DRC deck runs in `build/signoff/pcl_top-drc` on its own).
 - Every miss stands with its figure in `signoff/pending`.
 
