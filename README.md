@@ -90,7 +90,7 @@ Liberty models. The run records are in `runs/`.
   placement record).
 - Mutant survivors are listed in `runs/bench_rtl.rst`.
 - The top's DRC check had not finished when this was
-  written (the DRC deck runs in `build/signoff/pcl_top-drc` on its own).
+  written.
 - Every miss stands with its figure in `signoff/pending`.
 
 ## Building and testing
