@@ -97,4 +97,8 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 0.05
+# Repair runs on placement parasitics only. The routed spine nets and the final table's address pins came out up
+# to 17% over the capacitance limit and 72% over the slew limit, so repair aims 40% below both.
+export CAP_MARGIN = 40
+export SLEW_MARGIN = 40
 export TNS_END_PERCENT = 100

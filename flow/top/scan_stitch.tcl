@@ -8,31 +8,6 @@ proc centre {object} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Tie cells and buffers left without a load after rewiring are removed, back to the first cell that has one.
-proc remove_unloaded {net} {
-  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-    set driver NULL
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } else {
-        incr loads
-      }
-    }
-    if {$loads > 0 || $driver eq "NULL"} return
-    set upstream NULL
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        set upstream [$iterm getNet]
-      }
-    }
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $upstream
-  }
-}
-
 # SCAN FLOPS BY CLOCK
 # Chain 4 holds the core clock's flops and chain 5 the APB clock's, so that no chain crosses domains.
 set chains [dict create 4 clk 5 pclk]
@@ -189,3 +164,6 @@ dict for {chain flops} $members {
   utl::info FLW 983 "Scan chain $chain ([dict get $chains $chain]): [llength $order] flops,\
     [[lindex $order 0] getName] to [[lindex $order end] getName]."
 }
+
+# SCAN PORT BUFFERS
+buffer_scan_ports
