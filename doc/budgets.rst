@@ -8,32 +8,34 @@ the functional mode and ``flow/lookup/shift.sdc`` for scan shift. Both take
 their figures from ``flow/lookup/budgets.tcl``. A budget is the external delay
 of a port group, in ns, counted from the mean clock arrival at the partition's
 registers (``at_mean_arrival clk``, which becomes a reference pin once the
-tree is built). Every minimum delay is 0.
+tree is built). The minimum delay (the early budget) is 0 unless the table
+gives another figure.
 
-We derive each figure for the outer instances, ``u_lookup0`` and
+We derived each figure for the outer instances, ``u_lookup0`` and
 ``u_lookup3``, which lie farthest from the shared tables and the write engine
-at mid-spine. This is the first version of the record. It is revised once,
-from the first flat timing, and the record then gives each port's figures
-before and after.
+at mid-spine. The budgets were revised once, from the first flat timing
+(Revision below). Both sets are given here. The sections after the table
+derive the first set.
 
 
 Budgets
 =======
 
-===============================================  =====  ============  =============
-ports                                            dir    ``func``      ``shift``
-===============================================  =====  ============  =============
-``hdr_*`` but ``hdr_ready``                      in     5.0           16.4
-``hdr_ready``                                    out    5.0           16.4
-``frame_start``, ``bank_sel``, ``wr_*``          in     5.8           16.4
-``lk_*``                                         out    6.4           16.4
-``pbw_in_data``, ``pbw_in_ctrl``                 in     5.6           19.9
-``pbw_out_data``, ``pbw_out_ctrl``               out    5.6           19.9
-``scan_en``, ``test_mode``                       in     4.971         held at 1
-``scan_in``                                      in     5.9           20.2
-``scan_out``                                     out    5.9           20.2
-``rst_n``                                        in     5.8, bounded  16.4, bounded
-===============================================  =====  ============  =============
+===============================================  =====  ===========  ===============  =============
+ports                                            dir    ``func``     ``func``         ``shift``
+                                                        first        revised          both
+===============================================  =====  ===========  ===============  =============
+``hdr_*`` but ``hdr_ready``                      in     5.0          7.0, early -0.2  16.4
+``hdr_ready``                                    out    5.0          5.0              16.4
+``frame_start``, ``bank_sel``, ``wr_*``          in     5.8          6.2              16.4
+``lk_*``                                         out    6.4          6.4, early -0.5  16.4
+``pbw_in_data``, ``pbw_in_ctrl``                 in     5.6          5.6, early -0.2  19.9
+``pbw_out_data``, ``pbw_out_ctrl``               out    5.6          5.6              19.9
+``scan_en``, ``test_mode``                       in     4.971        7.2              held at 1
+``scan_in``                                      in     5.9          6.6              20.2
+``scan_out``                                     out    5.9          5.9              20.2
+``rst_n``                                        in     5.8, bounded 6.2, bounded     16.4, bounded
+===============================================  =====  ===========  ===============  =============
 
 The clock is 11.428 ns in ``func`` and 40 ns in ``shift``, with 0.35 ns of
 setup uncertainty. Inputs are driven by ``sg13g2_buf_4`` and outputs load
@@ -234,6 +236,46 @@ run shows for the revision:
   partition's Liberty view, whose clock-to-output is larger than the flat
   path, and its hold repair therefore left these paths short.
 
-This is the starting point of the record. The budgets are revised once from
-it, and the figures before and after the revision are then given here port
-by port.
+This is the starting point of the record.
+
+
+Revision
+========
+
+We revised the budgets once, from the run above, in ``flow/lookup/budgets.tcl``.
+A group that the top used beyond its budget got the worst figure of both
+corners plus about 0.3 ns, rounded to 0.1 ns, where the partition's own paths
+leave room for it. A group whose earliest arrival fell below 0 got an early
+budget below that figure. The shift budgets were not changed, since flat timing
+runs in ``func`` only.
+
+==============  ========  =========  ==========  =========  ==========  =========================================
+group           budget    worst      revised     early      revised     why
+                first     used       budget      worst      early
+==============  ========  =========  ==========  =========  ==========  =========================================
+header in       5.0       6.674      7.0         -0.088     -0.2        input buffer and hold delay cell at the
+                                                                        top, 0.35 ns of level offset
+header out      5.0       4.856      5.0         0.172      0           within budget
+control in      5.8       5.907      6.2         0.237      0           ``wr_data`` to ``u_lookup0``, 0.1 ns over
+result out      6.4       5.237      6.4         -0.431     -0.5        view's clock-to-output above the flat one
+bus in          5.6       1.979      5.6         -0.173     -0.2        the same, on the neighbour's bus stage
+bus out         5.6       1.804      5.6         0.008      0           within budget
+test in         4.971     6.984      7.2         0.063      0           wide nets from the die's edge
+scan in         5.9       6.320      6.6         0.089      0           ``u_lookup0`` from the die's edge
+scan out        5.9       4.507      5.9         0.150      0           within budget
+reset in        5.8       3.438      6.2         n/a        n/a         shares the control budget
+==============  ========  =========  ==========  =========  ==========  =========================================
+
+The header inputs are the largest change. On ``u_lookup0`` the slow path from
+``hdr0_data[13]`` runs through a hold delay cell (0.71 ns) and an
+``sg13g2_buf_1`` input buffer that drives the route to the partition (0.70 ns,
+0.78 ns slew), and the partition's registers are clocked 0.35 ns before the
+top's mean arrival, which the budget counts from. The flat path still had 3.4 ns
+of slack, so the partition gives up time it did not need. Before the revision
+its header paths had at least 4.0 ns of slack at placement.
+
+``test_mode`` and ``scan_en`` are held in both sign-off modes, so their budget
+binds only the flow and flat timing, which time them free. The early budgets
+make the partition's own hold repair delay its result outputs and its header
+and bus inputs, where the top's repair, reading the partition's Liberty view,
+left the flat paths short.

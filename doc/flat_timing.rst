@@ -89,13 +89,14 @@ output   hold       hold uncertainty - hold required time at the partition's
 
 The required times count only the loads outside the instance. A group passes
 when its largest used delay is within the budget, its smallest early delay is
-at least 0.0 (the partition's minimum), and the flat setup and hold slack
+at least the group's early budget (the partition's minimum delay, shown in
+the ``least`` column), and the flat setup and hold slack
 through its pins are positive. ``rst_n`` has no early bound, because the
 partition does not check it for hold.
 
 With ``scan_en`` and ``test_mode`` at 0 no path runs through those two pins.
 Their rows are timed in a second pass with both free, as the partition's flow
-times them against 4.971 ns.
+times them against their budget.
 
 
 Trial runs

@@ -25,27 +25,27 @@ name = "shift"
 sdc = ["flow/lookup/shift.sdc"]
 
 # PORT BUDGETS
-# One set for all four instances, derived for the outer ones in the port-budget record.
+# One set for all four instances, derived for the outer ones and revised once from the first flat timing.
 [[timing.port]]
 name = ["hdr*"]
 modes = ["func"]
-input_ns = [0.0, 5.0]
+input_ns = [-0.2, 7.0]
 output_ns = [0.0, 5.0]
 
 [[timing.port]]
 name = ["frame_start", "bank_sel*", "wr_*"]
 modes = ["func"]
-input_ns = [0.0, 5.8]
+input_ns = [0.0, 6.2]
 
 [[timing.port]]
 name = ["lk_*"]
 modes = ["func"]
-output_ns = [0.0, 6.4]
+output_ns = [-0.5, 6.4]
 
 [[timing.port]]
 name = ["pbw_in_*"]
 modes = ["func"]
-input_ns = [0.0, 5.6]
+input_ns = [-0.2, 5.6]
 
 [[timing.port]]
 name = ["pbw_out_*"]

@@ -30,8 +30,6 @@ set_load 0.010 [all_outputs]
 # Instances 1 to 3 take scan_in from their neighbour's scan_out, instance 0 from the top.
 source flow/lookup/budgets.tcl
 set bus_budget [link_budget $period $setup_uncertainty $neighbour_gap]
-set test_budget [expr {$test_share * $period + $spine_crossing}]
-set chain_budget [expr {max($test_budget, [link_budget $period $setup_uncertainty $neighbour_link])}]
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -39,8 +37,8 @@ set outside [at_mean_arrival clk]
 # HEADER STREAM
 set header_inputs [get_ports {hdr_valid hdr_first hdr_last hdr_data[*] hdr_tenant[*] hdr_l3_offset[*] hdr_l4_offset[*] hdr_tag[*]}]
 set_input_delay {*}$outside -max $header_budget $header_inputs
-set_input_delay {*}$outside -min 0.0 $header_inputs
-set_output_delay {*}$outside -max $header_budget [get_ports hdr_ready]
+set_input_delay {*}$outside -min $header_early $header_inputs
+set_output_delay {*}$outside -max $header_out_budget [get_ports hdr_ready]
 set_output_delay {*}$outside -min 0.0 [get_ports hdr_ready]
 
 # FRAME AND TABLE WRITES
@@ -51,12 +49,12 @@ set_input_delay {*}$outside -min 0.0 $control_inputs
 # LOOKUP RESULT
 set result_outputs [get_ports {lk_valid lk_id_a[*] lk_id_b[*] lk_tenant[*] lk_bank lk_tag[*] lk_error}]
 set_output_delay {*}$outside -max $result_budget $result_outputs
-set_output_delay {*}$outside -min 0.0 $result_outputs
+set_output_delay {*}$outside -min $result_early $result_outputs
 
 # WRITE BUS
 set bus_inputs [get_ports {pbw_in_data[*] pbw_in_ctrl[*]}]
 set_input_delay {*}$outside -max $bus_budget $bus_inputs
-set_input_delay {*}$outside -min 0.0 $bus_inputs
+set_input_delay {*}$outside -min $bus_early $bus_inputs
 set bus_outputs [get_ports {pbw_out_data[*] pbw_out_ctrl[*]}]
 set_output_delay {*}$outside -max $bus_budget $bus_outputs
 set_output_delay {*}$outside -min 0.0 $bus_outputs
@@ -64,9 +62,9 @@ set_output_delay {*}$outside -min 0.0 $bus_outputs
 # TEST
 set_input_delay {*}$outside -max $test_budget [get_ports {scan_en test_mode}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside -max $chain_budget [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max $scan_in_budget [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max $chain_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $scan_out_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # RESET

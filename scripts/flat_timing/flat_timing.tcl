@@ -275,21 +275,20 @@ check period [expr {abs($top_period - $period) < 1e-6}] \
 
 source $budget_file
 set bus_budget [link_budget $period $setup_uncertainty $neighbour_gap]
-set test_budget [expr {$test_share * $period + $spine_crossing}]
-set chain_budget [expr {max($test_budget, [link_budget $period $setup_uncertainty $neighbour_link])}]
 
-# group direction ports budget
+# group direction ports budget early, where the early budget is a figure or a variable of the budget file, and "-"
+# for a port that the partition does not check for hold
 set groups {
-  header  in  {hdr_valid hdr_first hdr_last hdr_data hdr_tenant hdr_l3_offset hdr_l4_offset hdr_tag} header_budget
-  header  out {hdr_ready}                                                                         header_budget
-  control in  {frame_start bank_sel wr_valid wr_macro wr_addr wr_data}                            control_budget
-  result  out {lk_valid lk_id_a lk_id_b lk_tenant lk_bank lk_tag lk_error}                        result_budget
-  bus     in  {pbw_in_data pbw_in_ctrl}                                                           bus_budget
-  bus     out {pbw_out_data pbw_out_ctrl}                                                         bus_budget
-  test    in  {scan_en test_mode}                                                                 test_budget
-  scan    in  {scan_in}                                                                           chain_budget
-  scan    out {scan_out}                                                                          chain_budget
-  reset   in  {rst_n}                                                                             control_budget
+  header  in  {hdr_valid hdr_first hdr_last hdr_data hdr_tenant hdr_l3_offset hdr_l4_offset hdr_tag} header_budget     header_early
+  header  out {hdr_ready}                                                                         header_out_budget 0.0
+  control in  {frame_start bank_sel wr_valid wr_macro wr_addr wr_data}                            control_budget    0.0
+  result  out {lk_valid lk_id_a lk_id_b lk_tenant lk_bank lk_tag lk_error}                        result_budget     result_early
+  bus     in  {pbw_in_data pbw_in_ctrl}                                                           bus_budget        bus_early
+  bus     out {pbw_out_data pbw_out_ctrl}                                                         bus_budget        0.0
+  test    in  {scan_en test_mode}                                                                 test_budget       0.0
+  scan    in  {scan_in}                                                                           scan_in_budget    0.0
+  scan    out {scan_out}                                                                          scan_out_budget   0.0
+  reset   in  {rst_n}                                                                             control_budget    -
 }
 
 # every port in one group
@@ -298,7 +297,7 @@ foreach pin [get_pins [lindex $instances 0]/*] {
   set port [regsub {\[\d+\]$} [$pin port_name] {}]
   if {$port eq $clock} continue
   set matches 0
-  foreach {group direction ports budget} $groups {
+  foreach {group direction ports budget early_name} $groups {
     if {[lsearch -exact $ports $port] >= 0} {
       incr matches
     }
@@ -504,14 +503,14 @@ proc measure_groups {mode} {
   global instances groups rows
   sta::find_requireds
   foreach inst $instances {
-    foreach {group direction ports budget_name} $groups {
+    foreach {group direction ports budget_name early_name} $groups {
       if {($group eq "test") == ($mode eq "free")} {
         dict set rows $inst,$group,$direction [list $mode {*}[group_delays $inst $direction $ports]]
       }
     }
   }
   foreach inst $instances {
-    foreach {group direction ports budget_name} $groups {
+    foreach {group direction ports budget_name early_name} $groups {
       if {($group eq "test") == ($mode eq "free")} {
         set pins [group_pins $inst $ports]
         dict lappend rows $inst,$group,$direction [worst_slack_through $pins max] [worst_slack_through $pins min]
@@ -560,32 +559,34 @@ line "  used    input: latest arrival at the partition cells that the pin drives
 line "          output: period - setup uncertainty - required time at the partition's driver"
 line "  early   input: earliest arrival at the driver outside the partition"
 line "          output: hold uncertainty - hold required time at the partition's driver"
-line "  The budget bounds the used delay and 0.0 the early one, but for rst_n, which the partition does not"
-line "  check for hold. In mode free, scan_en and test_mode are not held."
+line "  The budget bounds the used delay from above and the early one from below, but for rst_n, which the"
+line "  partition does not check for hold. In mode free, scan_en and test_mode are not held."
 line ""
-set header [format "%-10s %-8s %-4s %-4s %7s %7s %7s %7s %8s %8s  %-6s %s" instance group dir mode budget used \
-  margin early setup hold status "worst pins (used, early)"]
+set header [format "%-10s %-8s %-4s %-4s %7s %7s %7s %7s %7s %8s %8s  %-6s %s" instance group dir mode budget used \
+  margin least early setup hold status "worst pins (used, early)"]
 line $header
 line [string repeat - [string length $header]]
 set bad_rows 0
 set empty_rows 0
 foreach inst $instances {
-  foreach {group direction ports budget_name} $groups {
+  foreach {group direction ports budget_name early_name} $groups {
     set budget [set $budget_name]
     lassign [dict get $rows $inst,$group,$direction] mode used used_pin least least_pin setup hold
-    set early_checked [expr {$group ne "reset"}]
+    set early_checked [expr {$early_name ne "-"}]
+    set early_budget [expr {!$early_checked ? "" : [string is double -strict $early_name] ? $early_name : [set $early_name]}]
     if {$used eq "" || $setup eq "" || $hold eq "" || ($early_checked && $least eq "")} {
       set status NOPATH
       incr empty_rows
-    } elseif {$used > $budget || $setup < 0 || $hold < 0 || ($early_checked && $least < 0)} {
+    } elseif {$used > $budget || $setup < 0 || $hold < 0 || ($early_checked && $least < $early_budget)} {
       set status FAIL
       incr bad_rows
     } else {
       set status PASS
     }
     set margin [expr {$used eq "" ? "" : $budget - $used}]
-    line [format "%-10s %-8s %-4s %-4s %7.3f %7s %7s %7s %8s %8s  %-6s %s, %s" $inst $group $direction $mode $budget \
-      [figure $used] [figure $margin] [figure $least] [figure $setup] [figure $hold] $status $used_pin $least_pin]
+    line [format "%-10s %-8s %-4s %-4s %7.3f %7s %7s %7s %7s %8s %8s  %-6s %s, %s" $inst $group $direction $mode $budget \
+      [figure $used] [figure $margin] [figure $early_budget] [figure $least] [figure $setup] [figure $hold] $status \
+      $used_pin $least_pin]
   }
 }
 check budgets [expr {$bad_rows == 0}] "$bad_rows of [dict size $rows] pin groups over budget or with negative slack"
