@@ -8,6 +8,7 @@ all: check-place-lookup place-top
 include flow/common/orfs.mk
 include flow/lookup/lookup.mk
 include $(wildcard flow/top/top.mk)
+include flow/top/eco.mk
 include scripts/sims.mk
 include scripts/targets.mk
 include scripts/flat_timing.mk
@@ -49,10 +50,11 @@ check-early: check-place-lookup place-top
 SIGNOFF_RUNS = build/signoff
 
 .PHONY: signoff
-signoff: route-lookup final-views-lookup route-top check-floorplan
+signoff: route-lookup final-views-lookup route-top eco-top check-floorplan
 	failed=0; \
 	signoff run signoff/pcl_lookup.toml -j $(NUM_CORES) --out $(SIGNOFF_RUNS)/pcl_lookup || failed=1; \
 	signoff run signoff/pcl_top.toml -j $(NUM_CORES) --out $(SIGNOFF_RUNS)/pcl_top || failed=1; \
+	signoff run signoff/pcl_top_eco.toml -j $(NUM_CORES) --out $(SIGNOFF_RUNS)/pcl_top_eco || failed=1; \
 	$(MAKE) --no-print-directory xcheck || failed=1; \
 	$(MAKE) --no-print-directory scan-shift-final || failed=1; \
 	$(MAKE) --no-print-directory flat-timing || failed=1; \

@@ -33,8 +33,8 @@ Inputs
 ==========================  ==================================================
 variable                    default
 ==========================  ==================================================
-``FLAT_TOP_NETLIST``        ``build/top-final/.../pcl_top/base/6_final.v``
-``FLAT_TOP_SPEF``           ``build/top-final/.../pcl_top/base/6_final.spef``
+``FLAT_TOP_NETLIST``        ``build/top-eco/.../pcl_top/base/6_final.v``
+``FLAT_TOP_SPEF``           ``build/top-eco/.../pcl_top/base/6_final.spef``
 ``FLAT_LOOKUP_NETLIST``     ``build/lookup/.../pcl_lookup/base/6_final.v``
 ``FLAT_LOOKUP_SPEF``        ``build/lookup/.../pcl_lookup/base/6_final.spef``
 ``FLAT_BUDGETS``            ``flow/lookup/budgets.tcl``

@@ -2,7 +2,7 @@
 # Both levels from their routed netlists and extracted parasitics, one sta session per corner. The inputs are read
 # in place and never rebuilt here, so a missing file stops the target.
 FLAT_OUT = build/flat-timing
-FLAT_TOP_RESULTS = build/top-final/results/ihp-sg13g2/pcl_top/base
+FLAT_TOP_RESULTS = build/top-eco/results/ihp-sg13g2/pcl_top/base
 FLAT_LOOKUP_RESULTS = build/lookup/results/ihp-sg13g2/pcl_lookup/base
 FLAT_TOP_NETLIST = $(FLAT_TOP_RESULTS)/6_final.v
 FLAT_TOP_SPEF = $(FLAT_TOP_RESULTS)/6_final.spef

@@ -46,11 +46,11 @@ SCAN_NETLIST = openroad -exit -no_init -no_splash scripts/scan/write_netlist.tcl
 scan-shift: place-lookup place-top
 	$(MAKE) --no-print-directory scan-shift-run
 
-# The same run on the routed netlists of both levels.
-scan-shift-final: route-lookup route-top
+# The same run on the final netlists of both levels, the top's after its ECO.
+scan-shift-final: route-lookup eco-top
 	$(MAKE) --no-print-directory scan-shift-run SCAN_OUT=$(SIMS_OUT)/scan-final \
 	  SCAN_LOOKUP_DB=build/lookup/results/ihp-sg13g2/pcl_lookup/base/6_final.odb \
-	  SCAN_TOP_DB=build/top-final/results/ihp-sg13g2/pcl_top/base/6_final.odb
+	  SCAN_TOP_DB=build/top-eco/results/ihp-sg13g2/pcl_top/base/6_final.odb
 
 scan-shift-run:
 	rm -rf $(SCAN_OUT)

@@ -1,9 +1,9 @@
 # PROJECT TARGETS
-# The target builds nothing and reads the final databases, so it runs after route-lookup and route-top. A check
+# The target builds nothing and reads the final databases, so it runs after route-lookup and eco-top. A check
 # that cannot run counts as failed. TARGETS_TOP_SPEF=placement times a top that has no extraction yet.
 TARGETS_OUT ?= build/targets
 TARGETS_LOOKUP ?= build/lookup/results/ihp-sg13g2/pcl_lookup/base
-TARGETS_TOP ?= build/top-final/results/ihp-sg13g2/pcl_top/base
+TARGETS_TOP ?= build/top-eco/results/ihp-sg13g2/pcl_top/base
 TARGETS_LOOKUP_ODB ?= $(TARGETS_LOOKUP)/6_final.odb
 TARGETS_LOOKUP_SDC ?= $(TARGETS_LOOKUP)/6_final.sdc
 TARGETS_LOOKUP_SPEF ?= $(TARGETS_LOOKUP)/6_final.spef
