@@ -23,10 +23,11 @@ lookup first route   pcl_lookup  6_final    +1.111    0         +0.040   0      
 top first route      pcl_top     4_cts      -0.149    -2.8      +0.050   847       34 open  180,767 um², 3.4% of rows
 lookup second route  pcl_lookup  6_final    +1.103    0         +0.044   0         0        232,024 um² (sign-off)
 top second route     pcl_top     6_final    +0.489    0         -0.082   865       0        199,863 um² (flow)
+lookup third route   pcl_lookup  6_final    +0.418    0         +0.007   0         0        233,927 um² (sign-off)
 ===================  ==========  =========  ========  ========  =======  ========  =======  ============================
 
 Records: ``trial_synthesis.rst``, ``lookup_trial_place.rst``,
 ``top_trial_place.rst``, ``lookup_first_route.rst``, ``top_first_route.rst``,
-``lookup_second_route.rst``, ``top_second_route.rst``, ``signoff_lookup.rst``,
+``lookup_second_route.rst``, ``top_second_route.rst``, ``lookup_third_route.rst``, ``signoff_lookup.rst``,
 ``signoff_top.rst`` and ``bench_rtl.rst`` (the testbench's first run on the RTL). Pictures: ``pcl_lookup_place.png``,
 ``pcl_top_place.png``, ``pcl_lookup_route.png`` and ``pcl_top_route.png``.
