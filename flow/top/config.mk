@@ -88,6 +88,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Antenna repair at global route reroutes incrementally and stops on the same overflow, so antennas are
 # repaired after detailed routing only.
 export SKIP_ANTENNA_REPAIR = 1
+# Rounds after the second left as many violations as they began with (5, 5 and 6), at about ten minutes each.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/antenna.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_global_route.tcl
 

@@ -40,10 +40,10 @@ dict for {chain flops} $members {
 }
 
 # HOPS ACROSS THE PARTITIONS
-# A hop between flops above the spine on either side of a partition, such as from one bus strip to the other,
-# would get its repair buffers on the straight line between them, in the 30 um channels between the
-# partitions, and its route over the partitions. Such a hop gets repeaters of its own down to the spine, along
-# it under the partitions and up to the next flop.
+# A hop whose straight line crosses a partition, such as from one bus strip to the other or from a bus strip to
+# the spine, would get its repair buffers on that line and its route over the partition, where the partition
+# blocks every signal layer. Such a hop gets repeaters of its own to the spine, along it under the partitions and
+# to the next flop.
 set partition_boxes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "pcl_lookup"} {
@@ -54,6 +54,30 @@ set spine_y [expr {[[lindex $partition_boxes 0] yMin] - [ord::microns_to_dbu [ex
 set hop_step [ord::microns_to_dbu 400]
 set hop_buffer [[ord::get_db] findMaster sg13g2_buf_4]
 set ::hop_count 0
+
+# Whether the line between two points passes through the box, by clipping the line to each side in turn
+proc crosses {box x0 y0 x1 y1} {
+  set dx [expr {double($x1 - $x0)}]
+  set dy [expr {double($y1 - $y0)}]
+  set enter 0.0
+  set leave 1.0
+  foreach {step room} [list [expr {-$dx}] [expr {$x0 - [$box xMin]}] $dx [expr {[$box xMax] - $x0}] \
+      [expr {-$dy}] [expr {$y0 - [$box yMin]}] $dy [expr {[$box yMax] - $y0}]] {
+    if {$step == 0} {
+      if {$room <= 0} {
+        return 0
+      }
+      continue
+    }
+    set t [expr {$room / $step}]
+    if {$step < 0} {
+      set enter [expr {max($enter, $t)}]
+    } else {
+      set leave [expr {min($leave, $t)}]
+    }
+  }
+  return [expr {$leave - $enter > 1e-9}]
+}
 
 proc route_around {net inst} {
   upvar 1 partition_boxes partition_boxes spine_y spine_y hop_step hop_step hop_buffer hop_buffer block block
@@ -68,15 +92,15 @@ proc route_around {net inst} {
   lassign [centre $inst] end_x end_y
   set crossed 0
   foreach box $partition_boxes {
-    if {min($start_y, $end_y) > [$box yMin] && min($start_x, $end_x) < [$box xMin] && max($start_x, $end_x) > [$box xMax]} {
+    if {[crosses $box $start_x $start_y $end_x $end_y]} {
       set crossed 1
     }
   }
   if {!$crossed} return
 
-  set first_leg [expr {$start_y - $spine_y}]
+  set first_leg [expr {abs($start_y - $spine_y)}]
   set second_leg [expr {abs($end_x - $start_x)}]
-  set length [expr {$first_leg + $second_leg + $end_y - $spine_y}]
+  set length [expr {$first_leg + $second_leg + abs($end_y - $spine_y)}]
   set count [expr {int(ceil(double($length) / $hop_step))}]
   set scd [$inst findITerm SCD]
   $scd disconnect
@@ -84,13 +108,13 @@ proc route_around {net inst} {
     set distance [expr {double($length) * $index / $count}]
     if {$distance <= $first_leg} {
       set x $start_x
-      set y [expr {$start_y - $distance}]
+      set y [expr {$start_y + ($spine_y < $start_y ? -1 : 1) * $distance}]
     } elseif {$distance <= $first_leg + $second_leg} {
       set x [expr {$start_x + ($end_x < $start_x ? -1 : 1) * ($distance - $first_leg)}]
       set y $spine_y
     } else {
       set x $end_x
-      set y [expr {$spine_y + ($distance - $first_leg - $second_leg)}]
+      set y [expr {$spine_y + ($end_y < $spine_y ? -1 : 1) * ($distance - $first_leg - $second_leg)}]
     }
     set name scan_hop_$::hop_count
     incr ::hop_count
