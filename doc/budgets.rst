@@ -279,3 +279,46 @@ binds only the flow and flat timing, which time them free. The early budgets
 make the partition's own hold repair delay its result outputs and its header
 and bus inputs, where the top's repair, reading the partition's Liberty view,
 left the flat paths short.
+
+
+Closing on the revised set
+==========================
+
+``make flat-timing`` timed the flat design again on the partition's third
+route (built on the revised budgets) and the top's third route after its ECO
+(``runs/top_third_route.rst``, ``runs/top_eco.rst``). Each figure is the worst
+of the four instances, as above.
+
+==============  ========  ================  =================  ================  =================
+group           budget,   used, slow        early, slow        used, fast        early, fast
+                early     first / revised   first / revised    first / revised   first / revised
+==============  ========  ================  =================  ================  =================
+header in       7.0,      6.674 / 5.958     -0.088 / -0.108    5.456 / 5.180     -0.057 / -0.034
+                -0.2
+header out      5.0, 0    4.856 / 4.909     0.206 / 0.193      4.683 / 4.669     0.172 / 0.109
+control in      6.2, 0    5.907 / 5.356     0.741 / 0.773      2.530 / 2.322     0.237 / 0.256
+result out      6.4,      5.237 / 5.151     -0.431 / -0.388    2.203 / 2.173     -0.170 / -0.104
+                -0.5
+bus in          5.6,      1.979 / 1.687     -0.173 / -0.207    0.762 / 0.609     -0.080 / -0.128
+                -0.2
+bus out         5.6, 0    1.804 / 1.885     0.061 / 0.295      0.810 / 0.848     0.008 / 0.149
+test in         7.2, 0    6.984 / 6.862     0.280 / 0.326      5.701 / 5.828     0.063 / 0.100
+scan in         6.6, 0    6.320 / 6.448     0.350 / 0.426      5.287 / 5.371     0.089 / 0.110
+scan out        5.9, 0    4.284 / 4.336     0.150 / 0.209      4.507 / 4.509     0.153 / 0.164
+reset in        6.2       3.438 / 3.226     n/a                1.502 / 1.371     n/a
+==============  ========  ================  =================  ================  =================
+
+At the slow corner the flat design meets setup (+0.998 ns) and hold
+(+0.104 ns), and 39 of the 40 pin groups are within their budgets. The one
+miss is the bus inputs of ``u_lookup1``, whose earliest arrival
+(``pbw_in_ctrl[0]``) is -0.207 ns against the early budget of -0.2 ns. At the
+fast corner all 40 groups are within their budgets and setup has 2.597 ns,
+but hold misses by 0.017 ns inside ``u_lookup1``, from
+``u_lookup_engine.lk_tenant[1]`` to the scan input of
+``u_key_builder.beat_count_q[0]``. The same partition alone keeps +0.007 ns
+there at its worst, so the top's clock at the partition's ``clk`` pin moves
+that path by about 0.024 ns.
+
+The budgets are not revised again. Both misses are closed on the
+implementation side: a hold delay at the top on the bus bits into
+``u_lookup1``, and more hold margin inside the partition.

@@ -24,10 +24,14 @@ top first route      pcl_top     4_cts      -0.149    -2.8      +0.050   847    
 lookup second route  pcl_lookup  6_final    +1.103    0         +0.044   0         0        232,024 um² (sign-off)
 top second route     pcl_top     6_final    +0.489    0         -0.082   865       0        199,863 um² (flow)
 lookup third route   pcl_lookup  6_final    +0.418    0         +0.007   0         0        233,927 um² (sign-off)
+top third route, 1   pcl_top     5_route    n/a       n/a       n/a      232       1 open   stopped in antenna repair
+top third route, 2   pcl_top     6_final    +0.812    0         -0.060   1,582     0        201,066 um² (flow)
+top ECO, first       pcl_top     ECO        +0.846    0         +0.075   n/a       0        202,190 um² (sign-off)
 ===================  ==========  =========  ========  ========  =======  ========  =======  ============================
 
 Records: ``trial_synthesis.rst``, ``lookup_trial_place.rst``,
 ``top_trial_place.rst``, ``lookup_first_route.rst``, ``top_first_route.rst``,
-``lookup_second_route.rst``, ``top_second_route.rst``, ``lookup_third_route.rst``, ``signoff_lookup.rst``,
+``lookup_second_route.rst``, ``top_second_route.rst``, ``lookup_third_route.rst``,
+``top_third_route.rst``, ``top_eco.rst``, ``signoff_lookup.rst``, ``signoff_top_second.rst``,
 ``signoff_top.rst`` and ``bench_rtl.rst`` (the testbench's first run on the RTL). Pictures: ``pcl_lookup_place.png``,
 ``pcl_top_place.png``, ``pcl_lookup_route.png`` and ``pcl_top_route.png``.

@@ -12,14 +12,18 @@ its own clock and the outer stages of the packet-buffer write bus. The
 specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`.
 
-![pcl_top routed](runs/pcl_top_route.png)
+![pcl_top after its ECO](runs/pcl_top_route.png)
 
 The routed partition is in `runs/pcl_lookup_route.png`.
 
-Both levels are routed to GDS. The partition's whole sign-off run gives
-SIGNOFF PASS. The top's whole run had passed 21 checks and failed 6 when
-this was written, with DRC still running. Its misses are
-listed below and in `signoff/pending`. The design is not signed off.
+Both levels are routed to GDS, and the routed top is repaired by a scripted
+ECO (`make eco-top`). The partition's whole sign-off run gives SIGNOFF PASS
+on the revised port budgets. After the ECO the top meets setup and hold at
+every corner in both modes, and its sign-off misses are 11 antenna nets and
+the slew at two address pins of the final table. Flat timing misses one pin
+group by 7 ps at the slow corner and hold by 17 ps inside one instance at the
+fast corner. The misses are listed below and in `signoff/pending`. The design
+is not signed off.
 
 ## RTL freeze
 
@@ -35,34 +39,35 @@ and frozen as:
 | `pcl_lookup` | 1670.40 um | 1360.80 um | 2.273 mm² |
 | `pcl_top` | 6970 um | 2170 um | 15.125 mm² |
 
-At 50% utilization the partition's 232,024 um² of routed cells would need
-464,048 um² of free core. No macro arrangement that keeps the four instances
-in a row and the die near 3 to 1 gets there, so the partition stays at 31.8%.
+At 50% utilization the partition's 233,927 um² of routed cells would need
+467,854 um² of free core. No macro arrangement that keeps the four instances
+in a row and the die near 3 to 1 gets there, so the partition stays at 32.1%.
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 87.5 MHz, setup uncertainty 0.35 ns, 5% derate | partition +1.103 ns; top +0.489 ns; flat +0.651 ns | sign-off runs, flat timing |
-| hold, every corner | 50 ps uncertainty | partition +0.044 ns; top -0.082 ns (9 endpoints, open); flat -0.172 ns slow, -0.126 ns fast (open) | sign-off runs, flat timing |
-| port budgets, one constraint set for four instances | derived, confirmed by flat timing | 14 of 40 pin groups over budget or early at the slow corner, 13 at the fast (open, revision next) | flat timing, `doc/budgets.rst` |
-| DRC and LVS | no marker, no waiver | partition 0 markers, LVS clean; top LVS fails at the partitions' edges from one uncut row (fixed for the next route), DRC not finished | sign-off runs |
-| antenna | the kit's rules | partition clean; top 3 nets at ratios 214 to 250 against 200 (open) | sign-off runs |
+| core clock, slow corner (1.08 V, 125 C) | 87.5 MHz, setup uncertainty 0.35 ns, 5% derate | partition +0.418 ns; top after ECO +0.846 ns; flat +0.998 ns | sign-off runs, flat timing |
+| hold, every corner | 50 ps uncertainty | partition +0.007 ns; top after ECO +0.075 ns (routed top before it -0.060 ns); flat +0.104 ns slow, -0.017 ns fast inside `u_lookup1` (open) | sign-off runs, flat timing |
+| port budgets, one constraint set for four instances | derived, revised once, confirmed by flat timing | revised set: 39 of 40 pin groups at the slow corner (bus inputs of `u_lookup1` 7 ps early, open), 40 of 40 at the fast | flat timing, `doc/budgets.rst` |
+| DRC and LVS | no marker, no waiver | partition 0 markers, LVS clean; top see `runs/signoff_top_second.rst` | sign-off runs |
+| antenna | the kit's rules | partition clean; routed top 6 nets, after ECO 11 nets, ratios up to 287 against 200 (open) | sign-off runs |
+| pin slew | the Liberty limits | partition clean; after ECO two address pins of the final table, worst 1.768 ns against 0.595 ns (open) | sign-off runs |
 | APB and scan clocks | 50 MHz asynchronous, 25 MHz shift | both modes timed at every corner | sign-off runs |
 | throughput | 500 keys per 1000 cycles | 500 | testbench `test=workload` |
 | lookup latency | at most 28 cycles | 27 (largest over all runs) | testbench |
 | bus latency | exactly 6 cycles | 6 | testbench |
 | outline | about 3 to 1 | 6970 x 2170 um, 3.21 to 1 | `make targets` |
-| partition utilization | 50% at RTL freeze | 31.8% (open, see RTL freeze) | `make targets` |
+| partition utilization | 50% at RTL freeze | 32.1% (open, see RTL freeze) | `make targets` |
 | channels between instances | at most 40 um | 30.24 um | `make targets` |
 | routing layers | Metal5 in the partition, TopMetal1 at the top | partition none above Metal5, top none above TopMetal1 | sign-off runs |
-| static IR drop | 3% (2.0% partition, 1.0% top) | partition 0.115%; top passes (sign-off, within its 1.0%) | sign-off runs |
+| static IR drop | 3% (2.0% partition, 1.0% top) | partition 0.109%; top passes (sign-off, within its 1.0%) | sign-off runs |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | 0 markers | `make targets` |
-| clock insertion and skew | own bars: skew 0.5 ns, insertion 2.5 ns partition, 6.0 ns top | partition 1.83 ns, 0.15 ns; top 5.30 ns, skew 1.35 ns (open) | `make targets`, slow corner |
+| clock insertion and skew | own bars: skew 0.5 ns, insertion 2.5 ns partition, 6.0 ns top | partition 1.83 ns, 0.23 ns; top 5.50 ns, skew 1.33 ns (open) | `make targets`, slow corner |
 | scan | full scan, chains stitched by location | 4 x 441 in the partition, 4 x 1764 through the partitions, 968 and 468 at the top; every chain shifts on the routed netlists | `make scan-shift-final` |
 | reset | no control output unknown after reset | passes | `make xcheck` |
 | coverage | 90% of lines and branches | partition 100% and 99.3%, top 99.3% and 98.8% | `make check` |
-| cells | about 15,000 partition, 10,000 top | 12,718 and 10,565 standard cells routed | flow reports |
+| cells | about 15,000 partition, 10,000 top | 12,847 standard cells in the partition (sign-off) | sign-off runs |
 
 Figures marked sign-off come from the sign-off tool's runs on the routed
 layouts, with extracted parasitics, and the SRAM figures rest on the kit's
@@ -70,27 +75,27 @@ Liberty models. The run records are in `runs/`.
 
 ## Open items
 
-- The top's sign-off run leaves hold at the fast and slow corners (scan
-  input paths into the resolve logic), removal in shift, slew and
-  capacitance on long spine nets and the final table's address pins, one
-  scan port without a buffer and three antenna misses open. No repair runs
-  on the routed top yet; these need an ECO stage on its routed database.
-- The Metal1 rails of one row of the top cross all four partitions, which
-  gives 8 shorts and LVS faults at the partitions' edges. `tapcell.tcl` now
-  cuts that row, and the next route of the top takes the change.
-- Flat timing shows hold misses between the partitions and the resolve
-  logic, and header, control, scan and test inputs over their budgets
-  (`doc/budgets.rst`, First flat timing). The single revision of the budgets
-  comes next.
-- The top's registers on `clk` spread over 1.35 ns at the slow corner. The
+- Antenna: 6 bus nets on the routed top and 11 after the ECO break the rule
+  on Metal4 at the hold buffers of the bus bits between partitions. The
+  ECO's own antenna round raised the count from 7 to 11, so the next ECO
+  leaves it out.
+- Slew at `A_ADDR[0]` and `A_ADDR[1]` of the final table after the ECO. Both
+  are driven by hold delay cells far from the macro, which repair does not
+  rebuffer. The fix is a buffer at each macro input that a delay cell drives.
+- Flat timing on the revised budgets: the bus inputs of `u_lookup1` arrive
+  7 ps before their early budget at the slow corner, and a scan path inside
+  `u_lookup1` misses hold by 17 ps at the fast corner
+  (`doc/budgets.rst`, Closing on the revised set). The budgets are not
+  revised again.
+- The top's registers on `clk` spread over 1.33 ns at the slow corner. The
   bus strips are fed to the mean arrival, but the spine registers spread by
   about 1 ns among themselves.
-- Partition utilization is 31.8% against 50% (see RTL freeze).
+- Global routing of the top overflows by 1,582 at the tops of both bus
+  strips, which the detailed router clears (`runs/top_third_route.rst`).
+- Partition utilization is 32.1% against 50% (see RTL freeze).
 - The bus band is 360 um, twice the plan's 180 um (see the partition
   placement record).
 - Mutant survivors are listed in `runs/bench_rtl.rst`.
-- The top's DRC check had not finished when this was
-  written.
 - Every miss stands with its figure in `signoff/pending`.
 
 ## Building and testing
@@ -111,9 +116,12 @@ checks below.
   chain of both placed netlists (`make scan-shift`), each also run on a
   broken copy where it must fail.
 - `make signoff` rebuilds both levels to GDS (`route-lookup`,
-  `final-views-lookup`, `route-top`) and runs the sign-off tool on each level,
+  `final-views-lookup`, `route-top`), runs the ECO on the routed top
+  (`eco-top`, `flow/top/eco.tcl`, into `build/top-eco`) and runs the sign-off
+  tool on the partition, the routed top and the top after its ECO
+  (`signoff/pcl_top_eco.toml`, with a `[frozen]` table against the routed top),
   then the project's own checks: the four-state simulation, the scan shift
-  simulation on the routed netlists (`make scan-shift-final`), flat timing
+  simulation on the final netlists (`make scan-shift-final`), flat timing
   per instance at the slow and fast corners (`make flat-timing`, described in
   `doc/flat_timing.rst`) and the targets that the sign-off tool does not
   measure (`make targets`: utilization, channels, outline aspect, clock
@@ -121,7 +129,8 @@ checks below.
   also has a negative run on a broken input. It takes hours and runs outside
   CI.
 - The hand-off views are in `build/`: the top's GDS, netlist, SPEF and SDC
-  under `build/top-final/results/ihp-sg13g2/pcl_top/base/` (`6_final.*`),
+  after the ECO under `build/top-eco/results/ihp-sg13g2/pcl_top/base/`
+  (`6_final.*`),
   the partition's GDS, netlist, SPEF and SDC under
   `build/lookup/results/ihp-sg13g2/pcl_lookup/base/` and its LEF and Liberty
   (one session a corner) under `build/lookup/final-views/`.
