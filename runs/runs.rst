@@ -11,7 +11,9 @@ clock tree stage (propagated clocks, placement parasitics), the global route
 overflow and the detailed router's open violations. The top's second
 route gives sign-off's timing, the flow's overflow and area, and the
 detailed router's violations in the DRC column, since the deck's run on it
-had not finished when it was recorded.
+had not finished when it was recorded. The top's third route and its ECO
+give sign-off's timing and the flow's area, and the DRC column is the deck's
+where it ran.
 
 ===================  ==========  =========  ========  ========  =======  ========  =======  ============================
 run                  level       stage      WNS (ns)  TNS (ns)  hold     overflow  DRC      standard-cell area
@@ -26,7 +28,7 @@ top second route     pcl_top     6_final    +0.489    0         -0.082   865    
 lookup third route   pcl_lookup  6_final    +0.418    0         +0.007   0         0        233,927 um² (sign-off)
 top third route, 1   pcl_top     5_route    n/a       n/a       n/a      232       1 open   stopped in antenna repair
 top third route, 2   pcl_top     6_final    +0.812    0         -0.060   1,582     0        201,066 um² (flow)
-top ECO, first       pcl_top     ECO        +0.846    0         +0.075   n/a       0        202,190 um² (sign-off)
+top ECO, first       pcl_top     ECO        +0.846    0         +0.075   n/a       not run  201,500 um² (flow)
 ===================  ==========  =========  ========  ========  =======  ========  =======  ============================
 
 Records: ``trial_synthesis.rst``, ``lookup_trial_place.rst``,

@@ -43,8 +43,14 @@ three rounds of repair, about 12 minutes each, left 3, 8 and 6.
 Sign-off
 ========
 
-``signoff run signoff/pcl_top_eco.toml -j 5``, whole, in both modes at every
-corner:
+``signoff run signoff/pcl_top_eco.toml -j 5`` was started whole, in both
+modes at every corner, beside the routed top's run. The kernel killed it for
+memory after 28 minutes, when its own process held 21 GB::
+
+    Out of memory: Killed process 28174 (python3) total-vm:26135308kB, anon-rss:20954980kB
+
+By then every check had reported but IR drop, DRC and LVS, which have not
+been run on the ECO's layout. The figures of the checks that ran:
 
 ==========================================  ==================  ==================
 figure                                      routed top          after the ECO

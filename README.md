@@ -20,7 +20,8 @@ Both levels are routed to GDS, and the routed top is repaired by a scripted
 ECO (`make eco-top`). The partition's whole sign-off run gives SIGNOFF PASS
 on the revised port budgets. After the ECO the top meets setup and hold at
 every corner in both modes, and its sign-off misses are 11 antenna nets and
-the slew at two address pins of the final table. Flat timing misses one pin
+the slew at two address pins of the final table. Its IR drop, DRC and LVS
+checks have not run, because the run was killed for memory. Flat timing misses one pin
 group by 7 ps at the slow corner and hold by 17 ps inside one instance at the
 fast corner. The misses are listed below and in `signoff/pending`. The design
 is not signed off.
@@ -75,6 +76,10 @@ Liberty models. The run records are in `runs/`.
 
 ## Open items
 
+- The ECO's sign-off run was killed by the kernel for memory (21 GB) while
+  the routed top's run went on beside it. IR drop, DRC and LVS of the ECO's
+  layout have not run. Both runs need the machine to themselves, one at a
+  time.
 - Antenna: 6 bus nets on the routed top and 11 after the ECO break the rule
   on Metal4 at the hold buffers of the bus bits between partitions. The
   ECO's own antenna round raised the count from 7 to 11, so the next ECO
