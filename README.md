@@ -51,7 +51,7 @@ in a row and the die near 3 to 1 gets there, so the partition stays at 32.1%.
 | core clock, slow corner (1.08 V, 125 C) | 87.5 MHz, setup uncertainty 0.35 ns, 5% derate | partition +0.418 ns; top after ECO +0.846 ns; flat +0.998 ns | sign-off runs, flat timing |
 | hold, every corner | 50 ps uncertainty | partition +0.007 ns; top after ECO +0.075 ns (routed top before it -0.060 ns); flat +0.104 ns slow, -0.017 ns fast inside `u_lookup1` (open) | sign-off runs, flat timing |
 | port budgets, one constraint set for four instances | derived, revised once, confirmed by flat timing | revised set: 39 of 40 pin groups at the slow corner (bus inputs of `u_lookup1` 7 ps early, open), 40 of 40 at the fast | flat timing, `doc/budgets.rst` |
-| DRC and LVS | no marker, no waiver | partition 0 markers, LVS clean; top see `runs/signoff_top_second.rst` | sign-off runs |
+| DRC and LVS | no marker, no waiver | partition 0 markers, LVS clean; top not finished (DRC still running after 90 minutes, open) | sign-off runs |
 | antenna | the kit's rules | partition clean; routed top 6 nets, after ECO 11 nets, ratios up to 287 against 200 (open) | sign-off runs |
 | pin slew | the Liberty limits | partition clean; after ECO two address pins of the final table, worst 1.768 ns against 0.595 ns (open) | sign-off runs |
 | APB and scan clocks | 50 MHz asynchronous, 25 MHz shift | both modes timed at every corner | sign-off runs |
@@ -76,6 +76,9 @@ Liberty models. The run records are in `runs/`.
 
 ## Open items
 
+- The routed top's DRC and LVS had not reported when this was written
+  (`runs/signoff_top_second.rst`). The deck's extra rules ran for over 90
+  minutes at this size.
 - The ECO's sign-off run was killed by the kernel for memory (21 GB) while
   the routed top's run went on beside it. IR drop, DRC and LVS of the ECO's
   layout have not run. Both runs need the machine to themselves, one at a
