@@ -42,11 +42,169 @@ foreach net [$block getNets] {
   }
 }
 
+# ANTENNA DIODES
+# The router's repair puts a diode wherever legalization finds room. At the crowded ends of the bus strips that
+# was up to 250 um from the hold buffer that it protects, and the long branch to the diode, joined to the gate
+# below Metal5 and to the diode only above it, was itself what broke the rule on Metal4. For each gate over the
+# rule, diodes more than 20 um from every gate of its net are removed, and a new one goes on the nearest free
+# site within reach.
+proc antenna_gates {report_file} {
+  set gates {}
+  set pin ""
+  set report [open $report_file]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)/([^/\s]+)\s} $line -> inst_name mterm_name]} {
+      set pin [list $inst_name $mterm_name]
+    } elseif {[string match *VIOLATED* $line] && $pin ne "" && $pin ni $gates} {
+      lappend gates $pin
+    }
+  }
+  close $report
+  return $gates
+}
+
+proc free_spot {inst width} {
+  set block [ord::get_db_block]
+  lassign [$inst getLocation] x y
+  set reach_x [ord::microns_to_dbu 30]
+  set reach_y [ord::microns_to_dbu 20]
+  set x0 [expr {$x - $reach_x}]
+  set x1 [expr {$x + $reach_x}]
+  set y0 [expr {$y - $reach_y}]
+  set y1 [expr {$y + $reach_y}]
+  set obstacles {}
+  foreach box [concat [lmap other [$block getInsts] { $other getBBox }] \
+      [lmap blockage [$block getBlockages] { $blockage getBBox }]] {
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      lappend obstacles [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set best ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    set row_y [$row_box yMin]
+    if {$row_y < $y0 || $row_y > $y1 || [$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} continue
+    set busy {}
+    foreach obstacle $obstacles {
+      lassign $obstacle left bottom right top
+      if {$top > $row_y && $bottom < [$row_box yMax]} {
+        lappend busy [list $left $right]
+      }
+    }
+    set pitch [[$row getSite] getWidth]
+    set origin [$row_box xMin]
+    set site_x [expr {$origin + max(0, ($x0 - $origin + $pitch - 1) / $pitch) * $pitch}]
+    for {} {$site_x + $width <= min([$row_box xMax], $x1)} {incr site_x $pitch} {
+      set free 1
+      foreach span $busy {
+        if {[lindex $span 1] > $site_x && [lindex $span 0] < $site_x + $width} {
+          set free 0
+          break
+        }
+      }
+      set distance [expr {abs($site_x - $x) + abs($row_y - $y)}]
+      if {$free && ($best eq "" || $distance < [lindex $best 0])} {
+        set best [list $distance $site_x $row_y [$row getOrient]]
+      }
+    }
+  }
+  return $best
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set ::eco_diodes {}
+proc mend_antenna {inst_name mterm_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 997 "ECO: antenna report names $inst_name, which is not in the design."
+  }
+  set net [[$inst findITerm $mterm_name] getNet]
+  set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+
+  set gates {}
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] eq $diode_master} {
+      lappend diodes [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend gates [pin_centre $iterm]
+    }
+  }
+  set near [ord::microns_to_dbu 20]
+  foreach diode $diodes {
+    lassign [$diode getLocation] diode_x diode_y
+    set far 1
+    foreach gate $gates {
+      lassign $gate gate_x gate_y
+      if {abs($gate_x - $diode_x) + abs($gate_y - $diode_y) <= $near} {
+        set far 0
+      }
+    }
+    if {$far} {
+      utl::info FLW 989 "ECO: diode [$diode getName] removed from [$net getName], over 20 um from its gates."
+      odb::dbInst_destroy $diode
+    }
+  }
+
+  set spot [free_spot $inst [$diode_master getWidth]]
+  if {$spot eq ""} {
+    utl::info FLW 998 "ECO: no free site within 20 um of $inst_name for a diode on [$net getName]."
+    return [$net getName]
+  }
+  lassign $spot distance x y orient
+  set diode [odb::dbInst_create $block $diode_master eco_diode_[llength $::eco_diodes]]
+  $diode setOrient $orient
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  lappend ::eco_diodes [$diode getName]
+  utl::info FLW 999 "ECO: diode [$diode getName] beside $inst_name/$mterm_name on [$net getName],\
+    [ord::dbu_to_microns $distance] um away."
+  return [$net getName]
+}
+
+check_antennas -report_file $::env(REPORTS_DIR)/eco_start_antennas.log
+set start_antenna_gates [antenna_gates $::env(REPORTS_DIR)/eco_start_antennas.log]
+
 global_route -start_incremental
 
 # FUNCTIONAL MODE
 report_state "functional mode before repair"
 repair_design -slew_margin 20 -cap_margin 20 -verbose
+
+# TABLE INPUTS
+# repair_design left a long route from a distant driver (a hold delay cell, a small buffer) to a shared table's
+# input, where the kit's limit of 0.595 ns at the slow corner binds at the far end. Each table input still
+# above 0.45 ns gets a buffer beside its pin, on the bottom edge. Tie nets are left alone, since the frozen
+# clock tree lists the tie cells at the tables.
+set pin_buffers 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "pcl_lookup"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver [lsearch -inline -glob [lmap other [$net getITerms] {
+      expr {[$other isOutputSignal] ? [[[$other getInst] getMaster] getName] : ""}
+    }] ?*]
+    if {[string match *tie* $driver]} continue
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[get_property $pin slew_max] <= 0.45} continue
+    set pin_box [$iterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {[[$inst getBBox] yMin] - [ord::microns_to_dbu 5]}]]
+    set name eco_pin_buffer_$pin_buffers
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -location [list $x $y] -buffer_name $name \
+      -net_name ${name}_net
+    utl::info FLW 996 "ECO: [get_full_name $pin] behind $driver gets buffer $name."
+    incr pin_buffers
+  }
+}
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # SHIFT MODE
@@ -125,6 +283,10 @@ dict for {net_name partition} $crossing_nets {
   }
 }
 
+foreach gate $start_antenna_gates {
+  mend_antenna {*}$gate
+}
+
 # LEGALIZATION
 # The cells of the start stay where they are. New cells, resized and moved ones find free sites.
 set moved_cells {}
@@ -179,10 +341,35 @@ global_route -end_incremental -allow_congestion
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
-# Rerouted nets can break the antenna rule again. One round of repair is made, since further rounds took 12
-# minutes each on the top and left more violations than the first.
-if {[check_antennas]} {
-  repair_antennas
+# Rerouted nets can break the antenna rule again. Those gates are mended in the same way, and only their nets
+# are routed once more. The router's own repair_antennas took 12 minutes a round on the top and left more nets
+# over the rule than it began with (7 to 11).
+check_antennas -report_file $::env(REPORTS_DIR)/eco_route_antennas.log
+set route_antenna_gates [antenna_gates $::env(REPORTS_DIR)/eco_route_antennas.log]
+if {[llength $route_antenna_gates]} {
+  global_route -start_incremental
+  set first_diode [llength $::eco_diodes]
+  set mended_nets [lsort -unique [lmap gate $route_antenna_gates { mend_antenna {*}$gate }]]
+  set new_diodes [lrange $::eco_diodes $first_diode end]
+  set statuses {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] ni $new_diodes} {
+      dict set statuses [$inst getName] [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {name status} $statuses {
+    [$block findInst $name] setPlacementStatus $status
+  }
+  check_placement -verbose
+  foreach name $mended_nets {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -allow_congestion
   detailed_route {*}$route_args
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
