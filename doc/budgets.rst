@@ -319,6 +319,11 @@ but hold misses by 0.017 ns inside ``u_lookup1``, from
 there at its worst, so the top's clock at the partition's ``clk`` pin moves
 that path by about 0.024 ns.
 
+After the second ECO (``runs/top_eco_second.rst``) the same run gave setup
++1.080 ns and hold +0.104 ns at the slow corner, the bus inputs of
+``u_lookup1`` at -0.209 ns, and the same hold miss of 0.017 ns at the fast
+corner.
+
 The budgets are not revised again. Both misses are closed on the
 implementation side: a hold delay at the top on the bus bits into
 ``u_lookup1``, and more hold margin inside the partition.
