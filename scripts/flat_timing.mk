@@ -41,5 +41,5 @@ flat-timing-negative: flat-timing-inputs
 	  > $(FLAT_OUT)/negative/sta.log 2>&1
 	grep -q '^flat-timing slow: FAIL' $(FLAT_OUT)/negative/flat_timing.txt
 	grep -q '^FAIL  budgets' $(FLAT_OUT)/negative/flat_timing.txt
-	test $$(awk '$$2 == "result" && $$5 == "0.500" && $$7 < 0 && $$11 == "FAIL"' $(FLAT_OUT)/negative/flat_timing.txt | wc -l) -eq 4
+	test $$(awk '$$2 == "result" && $$5 == "0.500" && $$7 < 0 && $$12 == "FAIL"' $(FLAT_OUT)/negative/flat_timing.txt | wc -l) -eq 4
 	@echo "flat-timing-negative: the result budget of 0.5 ns fails on every instance as expected"
