@@ -13,7 +13,8 @@ route gives sign-off's timing, the flow's overflow and area, and the
 detailed router's violations in the DRC column, since the deck's run on it
 had not finished when it was recorded. The top's third route and its ECO
 give sign-off's timing and the flow's area, and the DRC column is the deck's
-where it ran.
+where it ran ("7/9 0": seven of the deck's nine rule files reported no
+marker, two had not finished).
 
 ===================  ==========  =========  ========  ========  =======  ========  =======  ============================
 run                  level       stage      WNS (ns)  TNS (ns)  hold     overflow  DRC      standard-cell area
@@ -29,11 +30,14 @@ lookup third route   pcl_lookup  6_final    +0.418    0         +0.007   0      
 top third route, 1   pcl_top     5_route    n/a       n/a       n/a      232       1 open   stopped in antenna repair
 top third route, 2   pcl_top     6_final    +0.812    0         -0.060   1,582     0        201,066 um² (flow)
 top ECO, first       pcl_top     ECO        +0.846    0         +0.075   n/a       not run  201,500 um² (flow)
+top ECO, second      pcl_top     ECO        +0.938    0         +0.074   n/a       7/9 0    201,456 um² (flow)
+top route trial      pcl_top     6_final    n/a       n/a       n/a      0         0        186,395 um² (flow)
+top route trial 2    pcl_top     5_route    n/a       n/a       n/a      1,260     n/a      stopped at 976 router violations
 ===================  ==========  =========  ========  ========  =======  ========  =======  ============================
 
 Records: ``trial_synthesis.rst``, ``lookup_trial_place.rst``,
 ``top_trial_place.rst``, ``lookup_first_route.rst``, ``top_first_route.rst``,
 ``lookup_second_route.rst``, ``top_second_route.rst``, ``lookup_third_route.rst``,
-``top_third_route.rst``, ``top_eco.rst``, ``signoff_lookup.rst``, ``signoff_top_second.rst``,
-``signoff_top.rst`` and ``bench_rtl.rst`` (the testbench's first run on the RTL). Pictures: ``pcl_lookup_place.png``,
+``top_third_route.rst``, ``top_eco.rst``, ``top_eco_second.rst``, ``top_fourth_route_trial.rst``, ``signoff_lookup.rst``, ``signoff_top_second.rst``,
+``signoff_top.rst``, ``signoff_top_eco.rst`` and ``bench_rtl.rst`` (the testbench's first run on the RTL). Pictures: ``pcl_lookup_place.png``,
 ``pcl_top_place.png``, ``pcl_lookup_route.png`` and ``pcl_top_route.png``.

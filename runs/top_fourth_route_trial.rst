@@ -124,5 +124,6 @@ clocking the strips later. It also needs hold repair at the top that allows
 for the views' late output arcs, sized from flat timing (about 8% on a
 2.0 ns arc). The partition's own hold
 miss in flat timing at the fast corner (-0.017 ns inside ``u_lookup1`` in the
-third route) is not mended by a larger repair margin alone (second trial
-above), and its cause at the partition's clock pin is still to be found.
+third route) was not mended in the second trial, which changed the repair
+margin and the clock pin's transition together, so neither is judged alone
+yet.

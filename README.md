@@ -18,13 +18,15 @@ The routed partition is in `runs/pcl_lookup_route.png`.
 
 Both levels are routed to GDS, and the routed top is repaired by a scripted
 ECO (`make eco-top`). The partition's whole sign-off run gives SIGNOFF PASS
-on the revised port budgets. After the ECO the top meets setup and hold at
-every corner in both modes, and its sign-off misses are 11 antenna nets and
-the slew at two address pins of the final table. Its IR drop, DRC and LVS
-checks have not run, because the run was killed for memory. Flat timing misses one pin
-group by 7 ps at the slow corner and hold by 17 ps inside one instance at the
-fast corner. The misses are listed below and in `signoff/pending`. The design
-is not signed off.
+on the revised port budgets. The top's whole sign-off run after its ECO
+(`runs/signoff_top_eco.rst`) passes every timing, electrical, antenna,
+clock, power-grid, IR-drop and LVS check in both modes at every corner.
+Its DRC had not finished when this revision was landed: seven of the deck's
+nine rule files report no marker, and two were still running after four
+hours. Flat timing misses one pin group by 9 ps at the slow
+corner and hold by 17 ps inside one instance at the fast corner, and the
+top's registers on `clk` spread over 1.33 ns against 0.5 ns. The misses are
+listed below and in `signoff/pending`. The design is not signed off.
 
 ## RTL freeze
 
@@ -48,12 +50,12 @@ in a row and the die near 3 to 1 gets there, so the partition stays at 32.1%.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 87.5 MHz, setup uncertainty 0.35 ns, 5% derate | partition +0.418 ns; top after ECO +0.846 ns; flat +0.998 ns | sign-off runs, flat timing |
-| hold, every corner | 50 ps uncertainty | partition +0.007 ns; top after ECO +0.075 ns (routed top before it -0.060 ns); flat +0.104 ns slow, -0.017 ns fast inside `u_lookup1` (open) | sign-off runs, flat timing |
-| port budgets, one constraint set for four instances | derived, revised once, confirmed by flat timing | revised set: 39 of 40 pin groups at the slow corner (bus inputs of `u_lookup1` 7 ps early, open), 40 of 40 at the fast | flat timing, `doc/budgets.rst` |
-| DRC and LVS | no marker, no waiver | partition 0 markers, LVS clean; top not finished (DRC still running after 90 minutes, open) | sign-off runs |
-| antenna | the kit's rules | partition clean; routed top 6 nets, after ECO 11 nets, ratios up to 287 against 200 (open) | sign-off runs |
-| pin slew | the Liberty limits | partition clean; after ECO two address pins of the final table, worst 1.768 ns against 0.595 ns (open) | sign-off runs |
+| core clock, slow corner (1.08 V, 125 C) | 87.5 MHz, setup uncertainty 0.35 ns, 5% derate | partition +0.418 ns; top after ECO +0.938 ns; flat +1.080 ns | sign-off runs, flat timing |
+| hold, every corner | 50 ps uncertainty | partition +0.007 ns; top after ECO +0.074 ns (routed top before it -0.060 ns); flat +0.104 ns slow, -0.017 ns fast inside `u_lookup1` (open) | sign-off runs, flat timing |
+| port budgets, one constraint set for four instances | derived, revised once, confirmed by flat timing | revised set: 39 of 40 pin groups at the slow corner (bus inputs of `u_lookup1` 9 ps early, open), 40 of 40 at the fast | flat timing, `doc/budgets.rst` |
+| DRC and LVS | no marker, no waiver | partition 0 markers, LVS clean; top after ECO 7 of 9 rule files without a marker, 2 unfinished (open), LVS clean | sign-off runs |
+| antenna | the kit's rules | partition clean; routed top 6 nets, after ECO clean | sign-off runs |
+| pin slew | the Liberty limits | partition clean; routed top 5 pins, after ECO clean | sign-off runs |
 | APB and scan clocks | 50 MHz asynchronous, 25 MHz shift | both modes timed at every corner | sign-off runs |
 | throughput | 500 keys per 1000 cycles | 500 | testbench `test=workload` |
 | lookup latency | at most 28 cycles | 27 (largest over all runs) | testbench |
@@ -62,7 +64,7 @@ in a row and the die near 3 to 1 gets there, so the partition stays at 32.1%.
 | partition utilization | 50% at RTL freeze | 32.1% (open, see RTL freeze) | `make targets` |
 | channels between instances | at most 40 um | 30.24 um | `make targets` |
 | routing layers | Metal5 in the partition, TopMetal1 at the top | partition none above Metal5, top none above TopMetal1 | sign-off runs |
-| static IR drop | 3% (2.0% partition, 1.0% top) | partition 0.109%; top passes (sign-off, within its 1.0%) | sign-off runs |
+| static IR drop | 3% (2.0% partition, 1.0% top) | partition 0.109%; top after ECO passes (sign-off, within its 1.0%) | sign-off runs |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | 0 markers | `make targets` |
 | clock insertion and skew | own bars: skew 0.5 ns, insertion 2.5 ns partition, 6.0 ns top | partition 1.83 ns, 0.23 ns; top 5.50 ns, skew 1.33 ns (open) | `make targets`, slow corner |
 | scan | full scan, chains stitched by location | 4 x 441 in the partition, 4 x 1764 through the partitions, 968 and 468 at the top; every chain shifts on the routed netlists | `make scan-shift-final` |
@@ -76,30 +78,31 @@ Liberty models. The run records are in `runs/`.
 
 ## Open items
 
-- The routed top's DRC and LVS had not reported when this was written
-  (`runs/signoff_top_second.rst`). The deck's extra rules ran for over 90
-  minutes at this size.
-- The ECO's sign-off run was killed by the kernel for memory (21 GB) while
-  the routed top's run went on beside it. IR drop, DRC and LVS of the ECO's
-  layout have not run. Both runs need the machine to themselves, one at a
-  time.
-- Antenna: 6 bus nets on the routed top and 11 after the ECO break the rule
-  on Metal4 at the hold buffers of the bus bits between partitions. The
-  ECO's own antenna round raised the count from 7 to 11, so the next ECO
-  leaves it out.
-- Slew at `A_ADDR[0]` and `A_ADDR[1]` of the final table after the ECO. Both
-  are driven by hold delay cells far from the macro, which repair does not
-  rebuffer. The fix is a buffer at each macro input that a delay cell drives.
+- DRC of the top after its ECO is incomplete. The deck's rule files
+  `extra0` and `extra4` run flat on one thread and had not finished after
+  four hours (`runs/signoff_top_eco.rst`). A complete run of the top takes
+  about six hours with the machine to itself.
 - Flat timing on the revised budgets: the bus inputs of `u_lookup1` arrive
-  7 ps before their early budget at the slow corner, and a scan path inside
+  9 ps before their early budget at the slow corner, and a scan path inside
   `u_lookup1` misses hold by 17 ps at the fast corner
   (`doc/budgets.rst`, Closing on the revised set). The budgets are not
   revised again.
 - The top's registers on `clk` spread over 1.33 ns at the slow corner. The
-  bus strips are fed to the mean arrival, but the spine registers spread by
-  about 1 ns among themselves.
+  bus strips' registers are clocked at 4.17 to 4.54 ns and the spine's at
+  4.76 to 5.10 ns, and the frame registers beside the partitions reach
+  5.50 ns (extracted, after the ECO).
 - Global routing of the top overflows by 1,582 at the tops of both bus
   strips, which the detailed router clears (`runs/top_third_route.rst`).
+- The routed top's own sign-off run (before the ECO) has no DRC or LVS
+  figure. Its deck was stopped after 90 minutes, and the layout after the ECO
+  was checked whole in its place.
+- A trial route of the top with its clock nets estimated as Metal3
+  (`runs/top_fourth_route_trial.rst`) routed in 18 minutes with no overflow
+  and 563 hold buffers in place of 1,407. It showed that the partition's
+  Liberty views give hold at the top up to 0.16 ns more slack than flat
+  timing on paths that leave a partition, and that the strip chains come
+  out 0.5 ns earlier than their estimate. Neither is mended in this
+  revision.
 - Partition utilization is 32.1% against 50% (see RTL freeze).
 - The bus band is 360 um, twice the plan's 180 um (see the partition
   placement record).
