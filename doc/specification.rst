@@ -637,6 +637,27 @@ drives the four partition ``clk`` pins and the top's own flops, and is
 balanced against the partition's insertion delay so that the ``lk_``, ``wr_``, ``frame_start`` and
 ``bank_sel`` paths see little skew at their port registers.
 
+The top's tree is built in four parts:
+
+- The spine's registers hang off the tree builder's register tree, which is
+  delayed to meet the partitions' registers.
+- Each bus strip is fed by a chain of ``sg13g2_buf_16`` repeaters every
+  400 um, tapped from the trunk where the strip's flops land 0.2 ns before
+  the spine registers' mean. Both strips take bus data whose minimum delay
+  counts from that mean (the west ports and ``u_lookup3``'s outputs), so the
+  early clock serves their hold checks.
+- Each partition ``clk`` pin has an ``sg13g2_buf_16`` beside it. Delay
+  buffers ahead of it bring the partition's registers, at the pin's arrival
+  plus the view's insertion delay, to 0.08 ns before the spine registers'
+  mean at the slow corner. The partitions' paths hold more wire than the
+  register tree, so they come relatively later at the fast corner.
+- A register left more than 0.15 ns after the mean (the frame registers
+  beside the outer partitions) is fed from a nearby clock net through
+  buffers of its own.
+
+All of it is matched on the top's own extracted wire figures at the slow
+corner.
+
 
 Macro read timing
 =================

@@ -36,6 +36,10 @@ export CORNERS = slow fast
 export LIB_FILES = $(SLOW_LIB_FILES)
 export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
 
+# PARASITICS
+# Every estimate of the top takes the wire figures of its own extraction, not the platform's (parasitics.tcl).
+export LAYER_PARASITICS_FILE = $(TOP_DIR)/parasitics.tcl
+
 # CELLS
 # The RTL instantiates sg13g2_slgcp_1 in pcl_clock_gate, which the platform bars. The override keeps the
 # platform's later append from bringing it back.
@@ -100,7 +104,10 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # REPAIR
 export HOLD_SLACK_MARGIN = 0.05
 # Repair runs on placement parasitics only. The routed spine nets and the final table's address pins came out up
-# to 17% over the capacitance limit and 72% over the slew limit, so repair aims 40% below both.
+# to 17% over the capacitance limit, so repair aims 40% below it. The partitions' views give each input a fixed
+# delay, taken at the transition of the partition's own input driver, and a partition input reached at 1.7 ns
+# of slew took 0.8 ns longer inside flat than the view said. Repair therefore aims 75% below the cells' slew
+# limit of 2.5 ns, at about 0.6 ns.
 export CAP_MARGIN = 40
-export SLEW_MARGIN = 40
+export SLEW_MARGIN = 75
 export TNS_END_PERCENT = 100

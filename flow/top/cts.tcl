@@ -68,12 +68,28 @@ foreach net [$block getNets] {
 }
 set taps [lsort -real -index 0 $taps]
 
-# The west strip takes the bus from input ports whose minimum delay is 0 from the mean, so its flops are clocked
-# 0.25 ns early for that hold check. That stays inside the 0.5 ns that the port registers may lie from the mean.
+# A chain from the tap to the strip's clock gate, and a buffer from its leaf to the valid flops
+proc feed_strip {strip tap fed valid leaf_x leaf_y valid_x valid_y} {
+  upvar 1 repeater repeater repeater_step repeater_step spine_y spine_y root_x root_x root_y root_y \
+    valid_repeater valid_repeater
+  set block [ord::get_db_block]
+  build_chain $strip $tap $leaf_x $leaf_y
+  $fed connect [$block findNet ${strip}_clock_leaf_net]
+  set valid_net [new_buffer $valid_repeater ${strip}_valid_clock_0 $valid_x $valid_y [$block findNet ${strip}_clock_leaf_net]]
+  foreach iterm $valid {
+    $iterm connect $valid_net
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# The west strip takes the bus from input ports whose minimum delay is 0 from the mean, and the east strip takes
+# it from u_lookup3, whose outputs may change at the partition's mean arrival. Both strips' flops are therefore
+# clocked 0.2 ns early for that hold check, inside the 0.5 ns that the port registers may lie from the mean.
 # The chains are matched at the slow corner. Matched at the fast corner instead, the west strip came 0.71 ns
 # early at the slow corner, because a chain of repeaters scales with the corner unlike the trunk and its gated
 # branches.
-set strip_advance {u_bus_west 0.25 u_bus_east 0.0}
+set strip_advance {u_bus_west 0.2 u_bus_east 0.2}
 
 foreach strip $strips {
   set strip_target [expr {[mean_arrival $others] - [dict get $strip_advance $strip]}]
@@ -88,48 +104,32 @@ foreach strip $strips {
     prune $old
   }
 
-  # Chain from a tap to a leaf beside the gate, and the valid flops' own chain from that leaf. The wire from the
-  # tap to the chain's first buffer varies with the tap, so each tap tried gets a chain laid out afresh, and the
-  # best of four is kept.
+  # Chain from a tap to a leaf beside the gate, and the valid flops' own chain from that leaf. Each try lays the
+  # chain out afresh from its tap, and the next try takes the untried tap nearest the arrival that the last one
+  # asks for. The wire from the tap to the chain's first buffer varies with the tap, so this takes a few tries,
+  # and the best of eight is kept.
   lassign [[$fed getInst] getLocation] leaf_x leaf_y
   lassign [[[lindex $valid 0] getInst] getLocation] valid_x valid_y
   set tried {}
   set tap [lindex $taps 0]
-  for {set round 0} {$round < 4} {incr round} {
-    build_chain $strip $tap $leaf_x $leaf_y
-    $fed connect [$block findNet ${strip}_clock_leaf_net]
-    set valid_net [new_buffer $valid_repeater ${strip}_valid_clock_0 $valid_x $valid_y [$block findNet ${strip}_clock_leaf_net]]
-    foreach iterm $valid {
-      $iterm connect $valid_net
-    }
-    detailed_placement
-    estimate_parasitics -placement
+  for {set round 0} {$round < 8 && $tap ne ""} {incr round} {
+    feed_strip $strip $tap $fed $valid $leaf_x $leaf_y $valid_x $valid_y
     set error [expr {[mean_arrival $data] - $strip_target}]
     lappend tried [list [expr {abs($error)}] $tap]
+    remove_chain $strip
 
     set wanted [expr {[lindex $tap 0] - $error}]
-    set next $tap
+    set tap ""
     foreach candidate $taps {
-      if {abs([lindex $candidate 0] - $wanted) < abs([lindex $next 0] - $wanted)} {
-        set next $candidate
+      if {[lsearch -exact -index 1 $tried $candidate] >= 0} continue
+      if {$tap eq "" || abs([lindex $candidate 0] - $wanted) < abs([lindex $tap 0] - $wanted)} {
+        set tap $candidate
       }
     }
-    if {$next eq $tap || [lsearch -exact -index 1 $tried $next] >= 0} break
-    remove_chain $strip
-    set tap $next
   }
   set best [lindex [lsort -real -index 0 $tried] 0 1]
-  if {$best ne $tap} {
-    remove_chain $strip
-    build_chain $strip $best $leaf_x $leaf_y
-    $fed connect [$block findNet ${strip}_clock_leaf_net]
-    set valid_net [new_buffer $valid_repeater ${strip}_valid_clock_0 $valid_x $valid_y [$block findNet ${strip}_clock_leaf_net]]
-    foreach iterm $valid {
-      $iterm connect $valid_net
-    }
-    detailed_placement
-    estimate_parasitics -placement
-  }
+  feed_strip $strip $best $fed $valid $leaf_x $leaf_y $valid_x $valid_y
+  set valid_net [$block findNet ${strip}_valid_clock_0_net]
   set count [llength [get_cells ${strip}_clock_*]]
 
   # Valid chain grows until the valid flops are no earlier than the data flops
@@ -146,6 +146,98 @@ foreach strip $strips {
   utl::info FLW 992 [format "%s clock: %d repeaters from %s, data flops %.3f ns, valid flops %.3f ns after %d buffers, target %.3f ns." \
     $strip $count [[lindex $best 1] getName] [mean_arrival $data] [mean_arrival $valid] [expr {$stages + 1}] $strip_target]
 }
+
+# REMOTE REGISTERS
+# The frame registers beside the outer partitions are the only tree sinks out there, and the tree reached them over
+# leaf wires of up to 2 mm, 0.2 to 0.5 ns after the other registers. A register later than the mean by more than
+# 0.15 ns is taken off the tree and fed from the nearest clock net that is early enough, through buffers beside it
+# that are added until it is within 0.1 ns of the mean.
+set register_target [mean_arrival $others]
+set feed_repeater [[ord::get_db] findMaster sg13g2_buf_4]
+set remote_count 0
+foreach iterm $others {
+  if {[pin_arrival $iterm] <= $register_target + 0.15} continue
+  lassign [[$iterm getInst] getLocation] x y
+  set late [pin_arrival $iterm]
+  set old [$iterm getNet]
+  $iterm disconnect
+  prune $old
+  set clk_drivers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set pin [get_pins [[$driver getInst] getName]/X]
+    if {[lsearch [lmap clock [get_property $pin clocks] {get_name $clock}] clk] < 0} continue
+    lappend clk_drivers $driver
+  }
+  set tap NULL
+  set tap_distance 0
+  foreach driver $clk_drivers {
+    if {[pin_arrival $driver] > $register_target - 0.25} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+    if {$tap eq "NULL" || $distance < $tap_distance} {
+      set tap [$driver getNet]
+      set tap_distance $distance
+    }
+  }
+  set net [new_buffer $feed_repeater remote_clock_${remote_count}_0 $x $y $tap]
+  $iterm connect $net
+  estimate_parasitics -placement
+  set stages 1
+  while {[pin_arrival $iterm] < $register_target - 0.1 && $stages < 40} {
+    set net [new_buffer $feed_repeater remote_clock_${remote_count}_$stages $x $y $net]
+    $iterm disconnect
+    $iterm connect $net
+    estimate_parasitics -placement
+    incr stages
+  }
+  utl::info FLW 989 [format "Remote register %s: %.3f ns on the tree, %.3f ns after %d buffers from %s, %.0f um away, target %.3f ns." \
+    [[$iterm getInst] getName] $late [pin_arrival $iterm] $stages [$tap getName] [ord::dbu_to_microns $tap_distance] $register_target]
+  incr remote_count
+}
+
+# PARTITION CLOCK PINS
+# A partition's clock pin carries 0.13 pF of its own net, and the tree left it at the end of up to 2 mm of wire
+# (0.87 ns of slew flat at the fast corner), which the view's fixed insertion delay does not see. Each pin gets a
+# driver beside it. A partition whose registers, at the pin's arrival plus the view's insertion delay, come
+# before the top registers' mean then gets delay buffers ahead of that driver. The path to a partition holds more
+# wire than the registers' tree, and the partitions came 0.12 to 0.15 ns later against the top's registers at the
+# fast corner than at the slow one. They are matched 0.08 ns early at the slow corner to split that.
+set view_file [open $::env(TOP_LOOKUP_VIEWS)/pcl_lookup_slow.lib]
+set view [read $view_file]
+close $view_file
+if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view -> partition_insertion]} {
+  utl::error FLW 988 "Partition clock pins: no max_clock_tree_path for clk in the slow view."
+}
+set partition_target [expr {[mean_arrival $others] - 0.08}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "pcl_lookup"} continue
+  set clock_pin [$inst findITerm clk]
+  set pin_box [$clock_pin getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {[[$inst getBBox] yMin] - [ord::microns_to_dbu [expr {$::env(TOP_LOOKUP_HALO) + 10}]]}]
+  set net [$clock_pin getNet]
+  $clock_pin disconnect
+  set driver_net [new_buffer $repeater [$inst getName]_clock_driver $x $y $net]
+  $clock_pin connect $driver_net
+  estimate_parasitics -placement
+  set driver [[$block findInst [$inst getName]_clock_driver] findITerm A]
+  set first [pin_arrival $clock_pin]
+  set stages 0
+  while {[pin_arrival $clock_pin] + $partition_insertion < $partition_target - 0.05 && $stages < 10} {
+    set input_net [$driver getNet]
+    $driver disconnect
+    $driver connect [new_buffer $repeater [$inst getName]_clock_delay_$stages $x $y $input_net]
+    estimate_parasitics -placement
+    incr stages
+  }
+  utl::info FLW 987 [format "%s clock pin: %.3f ns with its driver, %.3f ns after %d delay buffers, %.3f ns with the view's insertion delay, target %.3f ns." \
+    [$inst getName] $first [pin_arrival $clock_pin] $stages [expr {[pin_arrival $clock_pin] + $partition_insertion}] \
+    $partition_target]
+}
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -179,9 +271,20 @@ foreach pin [get_pins {u_lookup*/clk u_resolve.u_*_ram.u_macro/A_CLK}] {
 # constraints are saved.
 set_clock_uncertainty -hold 0.5 [get_pins u_resolve.u_*_ram.u_macro/A_CLK]
 
+# PARTITION HOLD
+# A partition's view carries one table for each arc, the late one, taken with the partition's clock pin driven as
+# in its own constraints. Driven from the buffer beside the pin, its outputs reach the top up to 10% sooner than
+# the view says (clk to pbw_out_ctrl[22] of u_lookup3 2.02 ns in the view, 1.82 ns flat, at the slow corner).
+# Its early delays are scaled by 0.88 for this repair, which leaves about 0.04 ns on that path, and the
+# constraints are then read again as written.
+set partitions [get_cells -filter "ref_name == pcl_lookup" *]
+set_timing_derate -early -cell_delay [expr {0.95 * 0.88}] $partitions
+
 # REPAIR
 # The west strip's 289 bus bits take about two hold buffers each at the fast corner, more than the default limit
 # of 20% of the instances allows (RSZ-0060), so the limit is raised.
 repair_timing_helper -max_buffer_percent 50
+unset_timing_derate
+source $::env(TOP_SDC)
 detailed_placement
 check_placement -verbose

@@ -5,7 +5,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(ECO_START)
 set block [ord::get_db_block]
 source $::env(FASTROUTE_TCL)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
 
@@ -13,6 +13,10 @@ remove_fillers
 set ::SIGNOFF_MODE 1
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+
+# The partitions' early delays are scaled down to their flat figures for the hold repairs, as in cts.tcl. The
+# derate stays when the shift constraints are read.
+set_timing_derate -early -cell_delay [expr {0.95 * 0.88}] [get_cells -filter "ref_name == pcl_lookup" *]
 
 # PARASITICS
 # The route's own extraction. Extracting again in this session rewrites the wires in a form that the detailed
@@ -117,11 +121,21 @@ proc pin_centre {iterm} {
 }
 
 set ::eco_diodes {}
-proc mend_antenna {inst_name mterm_name} {
+set ::eco_resized {}
+proc mend_antenna {inst_name mterm_name {resize 0}} {
   set block [ord::get_db_block]
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
     utl::error FLW 997 "ECO: antenna report names $inst_name, which is not in the design."
+  }
+
+  # A buffer that is still over the rule after the first round gets the largest input gate of its family, which
+  # divides the ratio by up to 4.6.
+  set master_name [[$inst getMaster] getName]
+  if {$resize && [regexp {^sg13g2_buf_[1248]$} $master_name]} {
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+    lappend ::eco_resized $inst_name
+    utl::info FLW 986 "ECO: $inst_name resized from $master_name to sg13g2_buf_16 for the antenna ratio at its input."
   }
   set net [[$inst findITerm $mterm_name] getNet]
   set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
@@ -341,19 +355,27 @@ global_route -end_incremental -allow_congestion
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
-# Rerouted nets can break the antenna rule again. Those gates are mended in the same way, and only their nets
-# are routed once more. The router's own repair_antennas took 12 minutes a round on the top and left more nets
-# over the rule than it began with (7 to 11).
+# Rerouted nets can break the antenna rule again. Those gates are mended in the same way, a buffer among them is
+# also resized, and only their nets are routed once more. The router's own repair_antennas took 12 minutes a
+# round on the top and left more nets over the rule than it began with (7 to 11).
 check_antennas -report_file $::env(REPORTS_DIR)/eco_route_antennas.log
 set route_antenna_gates [antenna_gates $::env(REPORTS_DIR)/eco_route_antennas.log]
 if {[llength $route_antenna_gates]} {
   global_route -start_incremental
   set first_diode [llength $::eco_diodes]
-  set mended_nets [lsort -unique [lmap gate $route_antenna_gates { mend_antenna {*}$gate }]]
-  set new_diodes [lrange $::eco_diodes $first_diode end]
+  set mended_nets [lsort -unique [lmap gate $route_antenna_gates { mend_antenna {*}$gate 1 }]]
+  set new_cells [concat [lrange $::eco_diodes $first_diode end] $::eco_resized]
+  foreach name $::eco_resized {
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        lappend mended_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  set mended_nets [lsort -unique $mended_nets]
   set statuses {}
   foreach inst [$block getInsts] {
-    if {[$inst getName] ni $new_diodes} {
+    if {[$inst getName] ni $new_cells} {
       dict set statuses [$inst getName] [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
     }

@@ -14,7 +14,7 @@ TOP_SYNTH_INPUTS = $(TOP_VERILOG) $(TOP_CONFIG) flow/top/func.sdc flow/common/or
   $(addprefix $(TOP_LOOKUP_VIEWS)/,pcl_lookup.lef pcl_lookup_slow.lib pcl_lookup_fast.lib pcl_lookup_typ.lib)
 TOP_PLACE_INPUTS = $(TOP_SYNTH_INPUTS) flow/common/tracks.tcl flow/common/scan_procs.tcl flow/lookup/scan_replace.tcl \
   $(addprefix flow/top/,fastroute.tcl floorplan.tcl tapcell.tcl pdn.tcl scan_stitch.tcl detail_place.tcl place_check.tcl \
-  place_image.tcl)
+  place_image.tcl parasitics.tcl)
 
 TOP_SYNTH_STAMP := $(TOP_STAMPS)/synth-$(call content_hash,$(TOP_SYNTH_INPUTS),$(TOP_VERILOG) $(TOP_LOOKUP_VIEWS))
 TOP_PLACE_STAMP := $(TOP_STAMPS)/place-$(call content_hash,$(TOP_PLACE_INPUTS),$(TOP_VERILOG) $(TOP_LOOKUP_VIEWS))
