@@ -34,7 +34,8 @@ ports                                            dir    ``func``     ``func``   
 ``scan_en``, ``test_mode``                       in     4.971        7.2              held at 1
 ``scan_in``                                      in     5.9          6.6              20.2
 ``scan_out``                                     out    5.9          5.9              20.2
-``rst_n``                                        in     5.8, bounded 6.2, bounded     16.4, bounded
+``rst_n``                                        in     5.8,         6.2, bounded     16.4, bounded
+                                                        bounded
 ===============================================  =====  ===========  ===============  =============
 
 The clock is 11.428 ns in ``func`` and 40 ns in ``shift``, with 0.35 ns of
@@ -324,6 +325,30 @@ After the second ECO (``runs/top_eco_second.rst``) the same run gave setup
 ``u_lookup1`` at -0.209 ns, and the same hold miss of 0.017 ns at the fast
 corner.
 
-The budgets are not revised again. Both misses are closed on the
-implementation side: a hold delay at the top on the bus bits into
-``u_lookup1``, and more hold margin inside the partition.
+The top's fourth route (``runs/top_fourth_route.rst``) drives each
+partition's clock pin from a buffer beside it and matches the partitions'
+registers to the top's. On it the same run gives setup +0.943 ns and hold
++0.027 ns at the slow corner, hold +0.012 ns at the fast corner, and 39 of
+the 40 groups within budget at each corner. Worst of the four instances:
+
+==============  ==============  ============  =============  ============  =============
+group           budget, early   used, slow    early, slow    used, fast    early, fast
+==============  ==============  ============  =============  ============  =============
+header in       7.0, -0.2       5.821         0.009          5.106         -0.104
+header out      5.0, 0          4.802         0.244          4.740         0.141
+control in      6.2, 0          5.487         0.448          2.456         0.070
+result out      6.4, -0.5       4.491         0.049          1.976         0.080
+bus in          5.6, -0.2       1.339         -0.050         0.470         -0.093
+bus out         5.6, 0          1.564         -0.155         0.613         0.022
+test in         7.2, 0          7.132         0.059          5.931         -0.073
+scan in         6.6, 0          5.569         0.358          4.983         0.105
+scan out        5.9, 0          4.573         0.409          4.700         0.308
+reset in        6.2             2.931         n/a            1.231         n/a
+==============  ==============  ============  =============  ============  =============
+
+The two misses are early bounds. The bus outputs of ``u_lookup3`` into the
+east strip may change 0.155 ns before the partition's mean arrival at the
+slow corner, where hold on the same paths passes by 0.027 ns. The test
+inputs of ``u_lookup1`` arrive 0.073 ns before it at the fast corner, where
+their hold passes by 0.16 ns. The budgets are not revised again, so both
+stay open on the implementation side.

@@ -70,16 +70,16 @@ the beginning of a working session.
 
 The worst slacks, from the run's timing tables:
 
-======  ===============  =========  =========
-mode    corner           setup      hold
-======  ===============  =========  =========
-func    slow_1p08V_125C  +0.938 ns  +0.287 ns
-func    typ_1p20V_25C    +2.199 ns  +0.150 ns
-func    fast_1p32V_m40C  +2.638 ns  +0.074 ns
-shift   slow_1p08V_125C  +17.618 ns +0.287 ns
-shift   typ_1p20V_25C    +19.930 ns +0.150 ns
-shift   fast_1p32V_m40C  +21.253 ns +0.074 ns
-======  ===============  =========  =========
+=====  ===============  ====================  =========
+mode   corner           setup                 hold
+=====  ===============  ====================  =========
+func   slow_1p08V_125C  +0.938 ns             +0.287 ns
+func   typ_1p20V_25C    +2.199 ns             +0.150 ns
+func   fast_1p32V_m40C  +2.638 ns             +0.074 ns
+shift  slow_1p08V_125C  +17.618 ns +0.287 ns
+shift  typ_1p20V_25C    +19.930 ns +0.150 ns
+shift  fast_1p32V_m40C  +21.253 ns +0.074 ns
+=====  ===============  ====================  =========
 
 ===========================================  ==============  ==============
 figure                                       first ECO       second ECO

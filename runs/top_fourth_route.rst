@@ -119,9 +119,8 @@ A       extracted wire figures, remote registers,   881        +0.048           
         partition derate 0.92
 B       partition clock pin drivers                 723        +0.077             +0.012            0.385 / 0.155
 C       slew margin 75%, east strip 0.2 ns early    620        +0.128             +0.012            0.553 / 0.239
-D       west strip 0.2 ns early, partitions         n/a        n/a                n/a               stopped at route,
-        0.08 ns early, remote within 0.1 ns                                                         west strip 0.39 ns
-                                                                                                     early
+D       west strip 0.2 ns early, partitions         n/a        n/a                n/a               stopped at route
+        0.08 ns early, remote within 0.1 ns
 E       tap search mended                           621        -0.046             +0.008            0.413 / 0.146
 F       partition derate 0.88                       639        +0.027             +0.012            0.484 / 0.196
 G       ECO resizes a buffer over the antenna rule  639        +0.027             +0.012            0.488 / 0.198
@@ -138,6 +137,8 @@ The pin groups over their budget in each build, from flat timing:
 - C: none at the slow corner. At the fast corner ``u_lookup1`` test inputs
   early (-0.048 ns), ``u_lookup3`` header (-0.227 against -0.2) and control
   inputs (-0.068 ns).
+- D was stopped during detailed routing, since its west strip had come
+  0.39 ns early at the tree stage (see Strip matching).
 - E: ``u_lookup3`` bus outputs (hold -0.046 ns) at the slow corner,
   ``u_lookup1`` test inputs early (-0.029 ns) at the fast corner.
 - F and G: ``u_lookup3`` bus outputs early (-0.155 ns against 0) at the slow
@@ -152,19 +153,19 @@ Result
 
 Build G against the third route, both after their ECO:
 
-==========================================  ==============  ==============
-figure                                      third route     fourth route
-==========================================  ==============  ==============
-synthesis to routed GDS, 6 threads          78 min          about 15 min
-hold buffers after the tree                 1,407           639
-global route overflow                       1,582           0
-standard-cell area after the ECO            201,456 um²     190,864 um²
-top register skew, slow / fast              1.328 / 0.622   0.488 / 0.198
-flat setup, slow                            +1.080 ns       +0.943 ns
-flat hold, slow / fast                      +0.104 / -0.017 +0.027 / +0.012
-flat pin groups within budget, slow / fast  39 / 40         39 / 39
-antenna nets after the ECO (flow's check)   0               0
-==========================================  ==============  ==============
+==========================================  ================  ================
+figure                                      third route       fourth route
+==========================================  ================  ================
+synthesis to routed GDS, 6 threads          78 min            about 15 min
+hold buffers after the tree                 1,407             639
+global route overflow                       1,582             0
+standard-cell area after the ECO            201,456 um²       190,864 um²
+top register skew, slow / fast              1.328 / 0.622     0.488 / 0.198
+flat setup, slow                            +1.080 ns         +0.943 ns
+flat hold, slow / fast                      +0.104 / -0.017   +0.027 / +0.012
+flat pin groups within budget, slow / fast  39 / 40           39 / 39
+antenna nets after the ECO (flow's check)   0                 0
+==========================================  ================  ================
 
 What is open
 ============

@@ -30,21 +30,21 @@ routing use Metal3's figures for clock nets.
 Results
 =======
 
-==========================================  ==============  ==============
-figure                                      third route     trial
-==========================================  ==============  ==============
-synthesis to GDS, 6 threads                 78 min          17.6 min
-hold buffers from the repair after the tree 1,407           563
-global route overflow                       1,582           0
-detailed route, antenna nets left           6               1
-standard-cell area after the ECO            201,456 um²     187,749 um²
-ECO: cells changed, nets routed again       27, 57          86, 168
-top register skew, slow (after the ECO)     1.328 ns        1.157 ns
-top register skew, fast (after the ECO)     0.622 ns        0.579 ns
-flat hold, slow                             +0.104 ns       -0.081 ns
-flat hold, fast                             -0.017 ns       -0.035 ns
-flat pin groups within budget, slow         39 of 40        39 of 40
-==========================================  ==============  ==============
+=================================================  ===========  ===========
+figure                                             third route  trial
+=================================================  ===========  ===========
+synthesis to GDS, 6 threads                        78 min       17.6 min
+hold buffers from the repair after the tree 1,407  563
+global route overflow                              1,582        0
+detailed route, antenna nets left                  6            1
+standard-cell area after the ECO                   201,456 um²  187,749 um²
+ECO: cells changed, nets routed again              27, 57       86, 168
+top register skew, slow (after the ECO)            1.328 ns     1.157 ns
+top register skew, fast (after the ECO)            0.622 ns     0.579 ns
+flat hold, slow                                    +0.104 ns    -0.081 ns
+flat hold, fast                                    -0.017 ns    -0.035 ns
+flat pin groups within budget, slow                39 of 40     39 of 40
+=================================================  ===========  ===========
 
 The congestion at the tops of the bus strips came from the hold buffers,
 and it is gone. The clock misses are not. At the tree stage the strip
