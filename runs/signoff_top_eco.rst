@@ -7,8 +7,22 @@ layout of the second ECO (``top_eco_second.rst``, commit e6d52e1), in both
 modes and at the slow, typical and fast corners. Two trial routes and part
 of a partition sign-off run shared the other cores with it. Every check but
 DRC reported, LVS included, within 42 minutes. DRC had not finished when
-this was written (see below). The run was not started with ``--record``, so
-``runs/signoff.csv`` has no row for the top yet.
+the first part of this record was written (see below).
+
+A second whole run, started with ``--record`` on the same layout, had the
+machine nearly to itself: trial builds of the fourth route ran beside it
+on six threads (``top_fourth_route.rst``). Every check but DRC passed, the
+two removed pending rows included, within 33 minutes::
+
+    PASS  antenna      1 of 1 items passed, 311 s
+    PASS  electrical   19 of 19 items passed, 364 s
+    PASS  slack        42 of 42 items passed, 364 s
+    PASS  clocks       16 of 16 items passed, 515 s
+    PASS  ir           2 of 2 items passed, 1003 s
+    PASS  lvs          12 of 12 items passed, 1977 s
+
+Its DRC did not finish either, so the run gave no verdict and
+``runs/signoff.csv`` has no row for the top.
 
 Result
 ======
@@ -58,15 +72,20 @@ Both rows were removed from ``signoff/pending``.
 DRC
 ===
 
-The deck's rule files ran from 15:09 on the merged layout (241 MB). Seven of
-them reported, each with no marker: ``front``, ``back``, ``wells`` and
-``extra1``, ``extra2``, ``extra3``, ``extra5``. ``extra0`` (179 rules, NWell
-and others) and ``extra4`` (the latch-up rules ``LU.c`` and ``LU.c1``) were
-still running after four hours, flat on one thread each, when the work was
-landed, and no DRC verdict exists for this layout. On the partition the same
-two files took 14 and 21 minutes. A complete run of the top therefore needs
-about six hours with the machine to itself, and the next one is started at
-the beginning of a working session.
+In the first run the deck's rule files ran from 15:09 on the merged layout
+(241 MB). Seven of them reported, each with no marker: ``front``, ``back``,
+``wells`` and ``extra1``, ``extra2``, ``extra3``, ``extra5``. ``extra0`` (179
+rules, NWell and others) and ``extra4`` (the latch-up rules ``LU.c`` and
+``LU.c1``) were still running after four hours, flat on one thread each,
+when the work was landed.
+
+In the second run the deck started at 19:50. The same seven files again
+reported no marker, the last (``back``) at 21:00. ``extra0`` and ``extra4``
+ran from 19:51, flat on one thread each, with 6.2 and 2.7 GB that did not
+grow after the first hour, and were stopped unfinished after five hours to
+land the work. On the partition the same two files take 14 and 21 minutes.
+No DRC verdict exists for the top's layout, and no result of the extra rules
+on it.
 
 The worst slacks, from the run's timing tables:
 

@@ -167,6 +167,11 @@ flat pin groups within budget, slow / fast  39 / 40           39 / 39
 antenna nets after the ECO (flow's check)   0                 0
 ==========================================  ================  ================
 
+The committed flow rebuilt G from synthesis to the ECO's GDS in 20 minutes,
+with the same DEF and netlist. The scan shift simulation passes through every
+chain of its final netlists (``make scan-shift-run`` on them, 4 chains of the
+partition and 6 of the top).
+
 What is open
 ============
 
@@ -179,5 +184,6 @@ What is open
 - The top's register skew passes with 12 ps to spare at the slow corner.
   The chains' stages still differ from extraction by up to 0.04 ns each,
   with the layers that the router gives them.
-- No sign-off run has been made on this layout. Its DRC takes about five
-  hours (``signoff_top_eco.rst``).
+- No sign-off run has been made on this layout. The deck's ``extra0`` and
+  ``extra4`` had not finished after five hours on the third route
+  (``signoff_top_eco.rst``).
