@@ -59,3 +59,11 @@ reason = "a FIFO entry is held from its write until the core side has seen the w
 what = "constant_output"
 names = ["res_data[29]", "res_data[30]", "res_data[31]"]
 reason = "reserved bits of the result word, which the interface specifies as 0"
+
+# DRC DECKS
+# The top's flattened layout (15.1 mm2) takes the extra rule files of the kit's
+# deck flat on one thread: two whole runs stopped them unfinished after four and
+# five hours. The top is over 10,000 cells, so the extra rules are left out as at
+# a release; the partition's runs check them on the same partition layout.
+[decks]
+extra_rules = false
