@@ -352,3 +352,35 @@ slow corner, where hold on the same paths passes by 0.027 ns. The test
 inputs of ``u_lookup1`` arrive 0.073 ns before it at the fast corner, where
 their hold passes by 0.16 ns. The budgets are not revised again, so both
 stay open on the implementation side.
+
+
+On the fifth route (``runs/top_fifth_route.rst``) a partition test input
+that arrives before the partition's latest register at the fast corner gets
+a delay cell beside its pin, which put one in front of ``u_lookup1``'s
+``test_mode``. The run gives setup +1.053 ns and hold +0.031 ns at the slow
+corner and hold +0.012 ns at the fast corner. All 40 groups are within
+budget at the fast corner and 39 at the slow one. Worst of the four
+instances:
+
+==============  ==============  ============  =============  ============  =============
+group           budget, early   used, slow    early, slow    used, fast    early, fast
+==============  ==============  ============  =============  ============  =============
+header in       7.0, -0.2       5.880         -0.006         5.133         -0.112
+header out      5.0, 0          4.815         0.249          4.747         0.140
+control in      6.2, 0          5.288         0.426          2.295         0.058
+result out      6.4, -0.5       4.560         0.060          2.011         0.090
+bus in          5.6, -0.2       1.339         -0.058         0.471         -0.100
+bus out         5.6, 0          1.562         -0.142         0.614         0.036
+test in         7.2, 0          7.118         0.335          5.923         0.053
+scan in         6.6, 0          5.563         0.353          4.983         0.106
+scan out        5.9, 0          4.618         0.426          4.723         0.342
+reset in        6.2             2.867         n/a            1.199         n/a
+==============  ==============  ============  =============  ============  =============
+
+The bus outputs of ``u_lookup3`` still miss their early bound by 0.142 ns at
+the slow corner, with hold on those paths +0.031 ns flat. Two ways of giving
+those paths more delay were tried and are recorded with the fifth route:
+clocking the east strip 0.45 ns early met the bound but moved ``u_lookup3``'s
+registers 0.17 ns later and broke three of its early input bounds at the
+fast corner, and a larger hold margin at the strip for the repairs doubled
+the hold buffers and overflowed global routing at the strip.

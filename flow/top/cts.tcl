@@ -249,6 +249,61 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC)
 estimate_parasitics -placement
 
+# PARTITION TEST INPUTS
+# test_mode and scan_en reach the partition nearest their ports through one buffer. u_lookup1's test_mode then
+# came 0.07 ns before its registers flat at the fast corner, where the partition's budget allows no earlier than
+# its mean arrival. At the fast corner, a partition test input that arrives before the partition's latest
+# register, its clock pin plus the fast view's maximum insertion delay, gets delay cells beside its pin until it
+# does not.
+set view_file [open $::env(TOP_LOOKUP_VIEWS)/pcl_lookup_fast.lib]
+set view [read $view_file]
+close $view_file
+if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $view -> fast_insertion]} {
+  utl::error FLW 984 "Partition test inputs: no max_clock_tree_path for clk in the fast view."
+}
+
+# Earliest arrival at a pin at the fast corner, and a clock pin's arrival there midway between early and late, as
+# the port budgets take it
+proc fast_arrival {pin} {
+  set path [find_timing_paths -corner fast -path_delay min -group_path_count 1 -to $pin]
+  if {![llength $path]} {
+    utl::error FLW 983 "Partition test inputs: no path to [get_full_name $pin] at the fast corner."
+  }
+  return [get_property [lindex [get_property $path points] end] arrival]
+}
+
+proc fast_clock_arrival {pin} {
+  worst_slack -max
+  worst_slack -min
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times clk fast]} {
+    utl::error FLW 982 "Partition test inputs: [get_full_name $pin] has no clk arrival at the fast corner."
+  }
+  return [sta::time_sta_ui [dict get $times clk fast]]
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "pcl_lookup"} continue
+  set name [$inst getName]
+  set latest [expr {[fast_clock_arrival [get_pins $name/clk]] + $fast_insertion}]
+  foreach port {test_mode scan_en} {
+    set pin [get_pins $name/$port]
+    set pin_box [[$inst findITerm $port] getBBox]
+    set x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {[[$inst getBBox] yMin] - [ord::microns_to_dbu [expr {$::env(TOP_LOOKUP_HALO) + 10}]]}]]
+    set first [fast_arrival $pin]
+    set stages 0
+    while {[fast_arrival $pin] < $latest && $stages < 6} {
+      insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -location [list $x $y] \
+        -buffer_name ${name}_${port}_delay_$stages -net_name ${name}_${port}_delay_${stages}_net
+      estimate_parasitics -placement
+      incr stages
+    }
+    utl::info FLW 985 [format "%s/%s: %.3f ns, %.3f ns after %d delay cells, latest register %.3f ns, fast corner." \
+      $name $port $first [fast_arrival $pin] $stages $latest]
+  }
+}
+
 # CLOCK ARRIVALS
 set total 0.0
 set count 0
