@@ -658,6 +658,13 @@ The top's tree is built in four parts:
 All of it is matched on the top's own extracted wire figures at the slow
 corner.
 
+The partition's test budget takes no ``test_mode`` or ``scan_en`` earlier
+than its registers' mean arrival. Where one of them reaches a partition
+before that partition's latest register at the fast corner (its clock pin
+plus the view's maximum insertion delay), it gets ``sg13g2_dlygate4sd1_1``
+cells beside the pin. On the fifth route that is one cell at
+``u_lookup1/test_mode``.
+
 
 Macro read timing
 =================

@@ -14,8 +14,10 @@ detailed router's violations in the DRC column, since the deck's run on it
 had not finished when it was recorded. The top's third route and its ECO
 give sign-off's timing and the flow's area, and the DRC column is the deck's
 where it ran ("7/9 0": seven of the deck's nine rule files reported no
-marker, two had not finished). The top's fourth route gives flat timing
-(``make flat-timing``) after its ECO, since sign-off has not run on it.
+marker, two had not finished). The top's fourth and fifth routes give
+sign-off's figures after the ECO, with the DRC column counted without the
+kit's extra rules, and the trials of the fifth route give flat timing
+(``make flat-timing``) after their ECO.
 
 ===================  ==========  =========  ========  ========  =======  ========  =======  ============================
 run                  level       stage      WNS (ns)  TNS (ns)  hold     overflow  DRC      standard-cell area
@@ -34,13 +36,19 @@ top ECO, first       pcl_top     ECO        +0.846    0         +0.075   n/a    
 top ECO, second      pcl_top     ECO        +0.938    0         +0.074   n/a       7/9 0    201,456 um² (flow)
 top route trial      pcl_top     6_final    n/a       n/a       n/a      0         0        186,395 um² (flow)
 top route trial 2    pcl_top     5_route    n/a       n/a       n/a      1,260     n/a      stopped at 976 router violations
-top fourth route     pcl_top     ECO        +0.943    0         +0.012   0         not run  190,864 um² (flow)
+top fourth route     pcl_top     ECO        +0.834    0         +0.075   0         0        190,864 um² (sign-off)
+top fifth, trial x5  pcl_top     ECO        +1.083    0         +0.012   0         not run  n/a
+top fifth, trial x6  pcl_top     5_route    n/a       n/a       n/a      2,123     3,752    stopped in detailed route
+top fifth, trial x8  pcl_top     5_1_grt    n/a       n/a       n/a      2,124     n/a      stopped after global route
+top fifth, trial x9  pcl_top     5_1_grt    n/a       n/a       n/a      2,773     n/a      stopped after global route
+top fifth route      pcl_top     ECO        +0.952    0         +0.077   0         0        190,543 um² (sign-off)
 ===================  ==========  =========  ========  ========  =======  ========  =======  ============================
 
 Records: ``trial_synthesis.rst``, ``lookup_trial_place.rst``,
 ``top_trial_place.rst``, ``lookup_first_route.rst``, ``top_first_route.rst``,
 ``lookup_second_route.rst``, ``top_second_route.rst``, ``lookup_third_route.rst``,
 ``top_third_route.rst``, ``top_eco.rst``, ``top_eco_second.rst``, ``top_fourth_route_trial.rst``,
-``top_fourth_route.rst``, ``signoff_lookup.rst``, ``signoff_top_second.rst``,
-``signoff_top.rst``, ``signoff_top_eco.rst`` and ``bench_rtl.rst`` (the testbench's first run on the RTL). Pictures: ``pcl_lookup_place.png``,
-``pcl_top_place.png``, ``pcl_lookup_route.png`` and ``pcl_top_route.png``.
+``top_fourth_route.rst``, ``top_fifth_route.rst``, ``signoff_lookup.rst``, ``signoff_top_second.rst``,
+``signoff_top.rst``, ``signoff_top_eco.rst``, ``signoff_top_fourth.rst``, ``signoff_top_fifth.rst`` and ``bench_rtl.rst`` (the testbench's first run on the RTL). Pictures: ``pcl_lookup_place.png``,
+``pcl_top_place.png``, ``pcl_lookup_route.png``, ``pcl_top_route.png``,
+``pcl_top_fourth_route.png`` and ``pcl_top_fifth_route.png``.

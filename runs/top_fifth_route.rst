@@ -40,9 +40,9 @@ x5     test inputs held to the partition's latest register at      0          62
 x6     test inputs as x5; east strip 0.2 ns early, its clock pins  2,123      1,240         stopped at      n/a
        0.25 ns more hold uncertainty for the repairs                                        detailed route
 x7     test inputs as x5 only                                      0          639           39 of 40        40 of 40
-x8     as x7, and 0.17 ns more hold uncertainty at the east strip  2,124      1,198         stopped at      n/a
+x8     as x7, and 0.17 ns more hold uncertainty at the east strip  2,124      1,198         stopped after   n/a
                                                                                             global route
-x9     as x7, and 0.12 ns more hold uncertainty at the east strip  2,773      1,211         stopped at      n/a
+x9     as x7, and 0.12 ns more hold uncertainty at the east strip  2,773      1,211         stopped after   n/a
                                                                                             global route
 =====  ==========================================================  =========  ============  ==============  ==============
 
