@@ -73,6 +73,37 @@ at the fast corner and 39 of 40 pin groups at the slow one (bus outputs of
 (slow) and 0.170 ns (fast), and every scan chain shifts on the final
 netlists (``make scan-shift-final``).
 
+Routed top before the ECO
+=========================
+
+``signoff run signoff/pcl_top.toml -j 10 --record`` was run whole on the
+same fifth route before its ECO, in 55 minutes. DRC (without the extra
+rules) reports no marker and LVS passes. It ended with::
+
+    SIGNOFF FAIL pcl_top (not signed off): 27 passed; failed: electrical; open: antenna, slack; not applicable: frozen, rebuilt, faults, record
+
+The two open groups are the misses that the ECO mends, pending with the
+fifth route's figures::
+
+    fail nets: 1 nets break an antenna rule: scan_hop_3_net on Metal2 at scan_hop_4/A (ratio 468.53, at most 200.00)
+    fail hold/func/fast_1p32V_m40C: -0.036677 ns (at least 0), u_resolve.action_word[21]$_DFF_P_/Q to u_resolve.action_info[0]$_DFF_P_/SCD; 4 of 5160 endpoints miss
+
+The failure was the tool's request to remove the slew row, which no longer
+fails on this route::
+
+    FAIL  electrical   19 of 20 items passed, 372 s
+            fail pending/slew/*/*: nothing fails under the pending row pcl_top:electrical:slew/*/*: remove the row
+
+The row was removed and the antenna and hold rows were given the fifth
+route's figures. A run of only those three groups on the mended list
+(``--only antenna,electrical,slack``) then gave::
+
+    OPEN  antenna      0 of 1 items passed, 73 s
+    PASS  electrical   19 of 19 items passed, 169 s
+    OPEN  slack        40 of 42 items passed, 169 s
+
+The whole run was not repeated, so its recorded verdict stays FAIL.
+
 What this run does not cover
 ============================
 
