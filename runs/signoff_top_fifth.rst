@@ -102,7 +102,10 @@ route's figures. A run of only those three groups on the mended list
     PASS  electrical   19 of 19 items passed, 169 s
     OPEN  slack        40 of 42 items passed, 169 s
 
-The whole run was not repeated, so its recorded verdict stays FAIL.
+The whole run was then repeated on the mended list (53 minutes), again
+with DRC and LVS clean::
+
+    SIGNOFF OPEN pcl_top (not signed off): 28 passed; open: antenna, slack; not applicable: frozen, rebuilt, faults, record
 
 What this run does not cover
 ============================
