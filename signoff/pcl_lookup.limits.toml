@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.35]
+
+# Outline frozen at RTL freeze: 1670.40 x 1360.80 um.
+[[goal]]
+figure = "die_area_um2"
+max = 2273100

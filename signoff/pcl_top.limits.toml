@@ -77,3 +77,8 @@ min = 6
 [[goal]]
 figure = "bench_max_bus_latency"
 max = 6
+
+# Outline frozen at RTL freeze: 6970 x 2170 um.
+[[goal]]
+figure = "die_area_um2"
+max = 15125000
