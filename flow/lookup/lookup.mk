@@ -9,9 +9,9 @@ export LOOKUP_VERILOG
 LOOKUP_SYNTH_INPUTS = $(LOOKUP_VERILOG) $(LOOKUP_CONFIG) flow/lookup/func.sdc flow/lookup/budgets.tcl flow/common/orfs.mk flow/lookup/lookup.mk
 LOOKUP_PLACE_INPUTS = $(LOOKUP_SYNTH_INPUTS) flow/common/tracks.tcl flow/common/scan_procs.tcl \
   $(addprefix flow/lookup/,fastroute.tcl floorplan.tcl tapcell.tcl scan_replace.tcl pdn.tcl bus_ports.tcl scan_stitch.tcl detail_place.tcl)
-LOOKUP_CHECK_INPUTS = $(LOOKUP_PLACE_INPUTS) flow/lookup/route_layers.tcl flow/lookup/place_check.tcl
+LOOKUP_CHECK_INPUTS = $(LOOKUP_PLACE_INPUTS) flow/lookup/route_layers.tcl flow/lookup/input_diodes.tcl flow/lookup/place_check.tcl
 LOOKUP_CTS_INPUTS = $(LOOKUP_PLACE_INPUTS) flow/lookup/cts.tcl
-LOOKUP_ROUTE_INPUTS = $(LOOKUP_CTS_INPUTS) flow/lookup/route_layers.tcl flow/lookup/post_global_route.tcl flow/lookup/detail_route.tcl
+LOOKUP_ROUTE_INPUTS = $(LOOKUP_CTS_INPUTS) flow/lookup/route_layers.tcl flow/lookup/input_diodes.tcl flow/lookup/post_global_route.tcl flow/lookup/detail_route.tcl
 
 LOOKUP_SYNTH_STAMP := $(LOOKUP_STAMPS)/synth-$(call content_hash,$(LOOKUP_SYNTH_INPUTS),$(LOOKUP_VERILOG))
 LOOKUP_PLACE_STAMP := $(LOOKUP_STAMPS)/place-$(call content_hash,$(LOOKUP_PLACE_INPUTS),$(LOOKUP_VERILOG))

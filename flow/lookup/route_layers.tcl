@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] input_diodes.tcl]
+
 # TopMetal1 has no capacity for signals, for the reason given in fastroute.tcl.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1
 set_global_routing_layer_adjustment TopMetal1 1.0
