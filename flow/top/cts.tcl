@@ -252,9 +252,11 @@ estimate_parasitics -placement
 # PARTITION TEST INPUTS
 # test_mode and scan_en reach the partition nearest their ports through one buffer. u_lookup1's test_mode then
 # came 0.07 ns before its registers flat at the fast corner, where the partition's budget allows no earlier than
-# its mean arrival. At the fast corner, a partition test input that arrives before the partition's latest
-# register, its clock pin plus the fast view's maximum insertion delay, gets delay cells beside its pin until it
-# does not.
+# its mean arrival. At the fast corner, a partition test input whose driver switches before the partition's
+# latest register, its clock pin plus the fast view's maximum insertion delay, gets delay cells beside its pin
+# until it does not. The time is taken at the driver's output, as flat timing takes it, since the wire to the pin
+# adds delay that the estimate here overstates. Taken at the pin in a first build of the sixth route, u_lookup1's
+# test_mode seemed 0.05 ns late enough and came 0.019 ns early flat.
 set view_file [open $::env(TOP_LOOKUP_VIEWS)/pcl_lookup_fast.lib]
 set view [read $view_file]
 close $view_file
@@ -262,14 +264,20 @@ if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)
   utl::error FLW 984 "Partition test inputs: no max_clock_tree_path for clk in the fast view."
 }
 
-# Earliest arrival at a pin at the fast corner, and a clock pin's arrival there midway between early and late, as
-# the port budgets take it
+# Earliest arrival at the driver of a pin at the fast corner, and a clock pin's arrival there midway between early
+# and late, as the port budgets take it
 proc fast_arrival {pin} {
-  set path [find_timing_paths -corner fast -path_delay min -group_path_count 1 -to $pin]
-  if {![llength $path]} {
-    utl::error FLW 983 "Partition test inputs: no path to [get_full_name $pin] at the fast corner."
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set path [find_timing_paths -corner fast -path_delay min -group_path_count 1 -through $driver -to $pin]
+  if {[llength $driver] != 1 || ![llength $path]} {
+    utl::error FLW 983 "Partition test inputs: no path through the driver of [get_full_name $pin] at the fast corner."
   }
-  return [get_property [lindex [get_property $path points] end] arrival]
+  foreach point [get_property $path points] {
+    if {[get_full_name [get_property $point pin]] eq [get_full_name $driver]} {
+      return [get_property $point arrival]
+    }
+  }
+  utl::error FLW 978 "Partition test inputs: the path to [get_full_name $pin] misses its driver."
 }
 
 proc fast_clock_arrival {pin} {
@@ -303,6 +311,30 @@ foreach inst [$block getInsts] {
       $name $port $first [fast_arrival $pin] $stages $latest]
   }
 }
+
+# BUS INTO THE EAST STRIP
+# The east strip captures u_lookup3's bus outputs, which may change at the partition's mean clock arrival. On the
+# fifth route the strip's clock came about 0.27 ns later flat than this estimate, so those outputs had to hold
+# 0.14 ns past u_lookup3's mean at the slow corner. Every top load of a partition's bus output gets a delay cell
+# beside it (0.36 ns at the slow corner, 0.17 ns at the fast), out of the 4.4 ns of setup margin on these paths.
+set bus_delays 0
+foreach out [get_pins -of_objects [get_cells -filter "ref_name == pcl_lookup" *] -filter "direction == output"] {
+  if {![string match pbw_out_* [get_property $out lib_pin_name]]} continue
+  foreach load [get_pins -of_objects [get_nets -of_objects $out] -filter "direction == input"] {
+    set load_cell [get_cells -of_objects $load]
+    if {[get_property $load_cell ref_name] eq "pcl_lookup"} continue
+    lassign [[sta::sta_to_db_inst $load_cell] getLocation] x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd2_1 -load_pins $load \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name bus_hold_delay_$bus_delays -net_name bus_hold_delay_${bus_delays}_net
+    incr bus_delays
+  }
+}
+if {!$bus_delays} {
+  utl::error FLW 980 "Bus into the east strip: no top load on a partition's bus outputs."
+}
+estimate_parasitics -placement
+utl::info FLW 981 "Bus into the east strip: $bus_delays delay cells."
 
 # CLOCK ARRIVALS
 set total 0.0
