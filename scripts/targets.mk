@@ -42,6 +42,9 @@ targets:
 	$(call targets_item,top_topmetal2_spacing) env GDS=$(TARGETS_TOP_GDS) \
 	  $(TARGETS_PYTHON) scripts/targets/topmetal2_spacing.py
 
+	$(call targets_item,top_crossing_antenna) env GDS=$(TARGETS_TOP_GDS) WORK=$(TARGETS_OUT)/antenna \
+	  $(TARGETS_PYTHON) scripts/targets/crossing_antenna.py
+
 	for mode in $(TARGETS_MODES); do \
 	  for corner in $(TARGETS_CORNERS); do \
 	    $(call targets_item,lookup_clock_slew_$${mode}_$$corner) env LEVEL=lookup MODE=$$mode CORNER=$$corner \
@@ -58,7 +61,8 @@ targets:
 # NEGATIVE RUNS
 # Each check runs once on an input with a planted fault and must fail on it: a partition with 20,000 extra flops,
 # a top with u_lookup3 moved 60 um east and a taller die, zero clock bars, two 6 um TopMetal2 lines 3 um apart
-# over 60 um, and a mode SDC with a clock-path slew limit that the tree cannot meet or that cannot be read.
+# over 60 um, a gate joined to a Metal2 plate of 500 times its area, and a mode SDC with a clock-path slew limit
+# that the tree cannot meet or that cannot be read.
 TARGETS_NEGATIVE = $(TARGETS_OUT)/negative
 
 targets-negative:
@@ -88,6 +92,11 @@ targets-negative:
 	! GDS=$(TARGETS_NEGATIVE)/topmetal2.gds $(TARGETS_PYTHON) scripts/targets/topmetal2_spacing.py \
 	  > $(TARGETS_NEGATIVE)/topmetal2.log 2>&1
 	grep -E '^FAIL  top_topmetal2_spacing +1 markers' $(TARGETS_NEGATIVE)/topmetal2.log
+
+	GDS=$(TARGETS_NEGATIVE)/antenna.gds $(TARGETS_PYTHON) scripts/targets/antenna_sample.py
+	! GDS=$(TARGETS_NEGATIVE)/antenna.gds TOP_CELL=antenna_sample WORK=$(TARGETS_NEGATIVE)/antenna \
+	  $(TARGETS_PYTHON) scripts/targets/crossing_antenna.py > $(TARGETS_NEGATIVE)/antenna.log 2>&1
+	grep -E '^FAIL  top_crossing_antenna +6 markers' $(TARGETS_NEGATIVE)/antenna.log
 
 	{ cat flow/lookup/func.sdc; echo 'set_max_transition -clock_path 0.01 [all_clocks]'; } > $(TARGETS_NEGATIVE)/func.sdc
 	! LEVEL=lookup MODE=func CORNER=slow MODE_SDC=$(TARGETS_NEGATIVE)/func.sdc ODB=$(TARGETS_LOOKUP_ODB) \
