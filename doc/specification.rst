@@ -558,25 +558,68 @@ where Metal5 is the only free layer.
 Outline at RTL freeze
 ---------------------
 
-The routed partition of the first full pass holds 232,024 um² of standard
-cells (12,718 cells, fill excluded) in a free area of 728,782 um², which is
-31.8%. At 50% the same cells need 464,048 um² of free area. We compared the
-macro arrangements that keep the four instances in a row:
+The routed partition holds 234,907 um² of standard cells (13,021 cells, fill
+excluded, fourth route) in a free area of 728,782 um², which is 32.2%. At
+50% the same cells need about 470,000 um² of free area. We compared the
+macro arrangements that keep the four instances in a row, with the macros
+upright as well as flat. Turned by R90 or R270, a 2048x64 macro is 626.7 um
+wide and 784.48 um tall, with its pins on a long vertical edge, and that edge
+must face a channel.
 
-=====================  ==================  ==============  ====================  ============
-arrangement            partition (um)      free (mm²)      top die (mm)          top aspect
-=====================  ==================  ==============  ====================  ============
-A, B north, C south    1670.40 x 1360.80   0.73            6.97 x 2.17           3.2
-A, B, C in a row       2553 x 778          0.46            10.5 x 1.6            6.6
-A, B, C in a column    985 x 2000          0.46            4.3 x 2.8             1.5
-=====================  ==================  ==============  ====================  ============
+The arrangements are:
 
-The row and the column are sized by hand for 50%, with 100 um and 60 um
-channels between their macros and the present spine and edges. They reach
-50% only by breaking the top's aspect ratio of
-about 3 to 1, and the first arrangement already has the smallest rectangle
-that holds its macros with the bus column and the middle channel. The
-outline therefore stays as planned and is frozen as:
+- built: A and B north, C south (R0, R0, MX).
+- flat row, flat column: A, B and C side by side or stacked, all R0.
+- B upright: A and C west as built, B turned upright in the east with its pins
+  facing west into the bus column. In the row marked column, the column
+  holds the bus stage only. In the row marked pin row, it is 40 um wider for
+  B's pin row and output registers.
+- A, B upright: A and B upright in the north, their pins facing each other
+  across the bus column and a pin channel, C south (MX).
+- A over C: A and C upright, stacked in the west, B upright in the east.
+- upright row: A, B and C upright side by side, the logic east of them.
+
+The table counts free area as the utilization check does, the core less each
+macro with 5 um beside it and 20 um above and below. The core is one row
+(3.78 um) short of the partition's north and south edges, as built, and every
+macro is flush with the core's edges. A pin row faces a channel of 100 um, as
+in the middle channel, and the bus stage takes a column of 101.44 um. The top
+keeps its spine, strips and gaps, so it is 4 W + 288.4 um wide and H + 809.2
+um tall for a partition of W x H.
+
+=====================  ==================  ==========  ===========  ============  ======
+arrangement            partition (um)      free (mm²)  utilization  top die (mm)  aspect
+=====================  ==================  ==========  ===========  ============  ======
+built                  1670.40 x 1360.80   0.729       32.2%        6.97 x 2.17   3.21
+flat row               2608 x 778          0.471       49.9%        10.72 x 1.59  6.75
+flat column            934 x 2188          0.473       49.7%        4.02 x 3.00   1.34
+B upright, column      1512.62 x 1360.80   0.518       45.4%        6.34 x 2.17   2.92
+B upright, pin row     1552.62 x 1360.80   0.572       41.1%        6.50 x 2.17   2.99
+A, B upright           1454.84 x 1518.74   0.672       35.0%        6.11 x 2.33   2.62
+A over C               1454.84 x 1616.52   0.816       28.8%        6.11 x 2.43   2.52
+upright row            2502 x 792          0.468       50.2%        10.29 x 1.60  6.43
+=====================  ==================  ==========  ===========  ============  ======
+
+The flat row and column and the upright row are sized for 50%. They reach it
+only by breaking the top's aspect of about 3 to 1.
+
+One arrangement keeps the aspect near 3 to 1 and comes closer to 50%, B
+upright. We do not adopt it, for three reasons:
+
+- It reaches the band of 45% to 55% that the utilization check accepts only
+  with no room for B's pins. The bus stage already fills its column (289
+  flops in about 96 rows of four), and with 40 um more for B's pin row and
+  output registers the partition comes to 41.1%.
+- The macro's supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are Metal4
+  lines along its height. Upright they run east to west, parallel to the
+  partition's Metal5 straps, so nothing crosses them. The grid over B would
+  need TopMetal1 straps with via stacks down to Metal4, through the Metal5
+  band that the write bus uses across B.
+- The outline is frozen at RTL freeze, and both levels' limits now hold it as
+  a goal. Turning B means a new partition floorplan and a narrower top, and
+  both levels closed again.
+
+The outline therefore stays as planned:
 
 - ``pcl_lookup``: 1670.40 x 1360.80 um, 2.273 mm².
 - ``pcl_top``: 6970 x 2170 um, 15.125 mm², aspect 3.21 to 1.
@@ -659,11 +702,17 @@ All of it is matched on the top's own extracted wire figures at the slow
 corner.
 
 The partition's test budget takes no ``test_mode`` or ``scan_en`` earlier
-than its registers' mean arrival. Where one of them reaches a partition
+than its registers' mean arrival. Where the driver of one of them switches
 before that partition's latest register at the fast corner (its clock pin
-plus the view's maximum insertion delay), it gets ``sg13g2_dlygate4sd1_1``
-cells beside the pin. On the fifth route that is one cell at
-``u_lookup1/test_mode``.
+plus the view's maximum insertion delay), the pin gets
+``sg13g2_dlygate4sd1_1`` cells beside it. On the fifth route that was one
+cell at ``u_lookup1/test_mode``, and on the sixth none was needed.
+
+The partition's bus outputs may change at its mean arrival, and the east
+strip's clock came later flat than its placement estimate. Each top load of
+a partition's bus output (the east strip's 288 flops and its clock gate)
+therefore has an ``sg13g2_dlygate4sd2_1`` beside it, 0.36 ns at the slow
+corner, out of more than 4 ns of setup margin on those paths.
 
 
 Macro read timing
