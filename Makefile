@@ -47,16 +47,18 @@ check-early: check-place-lookup place-top
 # SIGN-OFF
 # Every level from the checkout to GDS, then the sign-off tool on each level and the project's own checks. It
 # takes hours. Every part runs even when an earlier one fails, and the target fails if any of them did. The
-# sign-off runs take SIGNOFF_JOBS jobs each, and a run of pcl_top needs about 24 GB.
+# sign-off runs take SIGNOFF_JOBS jobs each, and a run of pcl_top needs about 24 GB. SIGNOFF_ARGS=--record
+# writes their figures to runs/signoff.csv.
 SIGNOFF_RUNS = build/signoff
 SIGNOFF_JOBS ?= $(NUM_CORES)
+SIGNOFF_ARGS ?=
 
 .PHONY: signoff
 signoff: route-lookup final-views-lookup route-top eco-top check-floorplan
 	failed=0; \
-	signoff run signoff/pcl_lookup.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/pcl_lookup || failed=1; \
-	signoff run signoff/pcl_top.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/pcl_top || failed=1; \
-	signoff run signoff/pcl_top_eco.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/pcl_top_eco || failed=1; \
+	signoff run signoff/pcl_lookup.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_RUNS)/pcl_lookup || failed=1; \
+	signoff run signoff/pcl_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_RUNS)/pcl_top || failed=1; \
+	signoff run signoff/pcl_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_RUNS)/pcl_top_eco || failed=1; \
 	$(MAKE) --no-print-directory xcheck || failed=1; \
 	$(MAKE) --no-print-directory scan-shift-final || failed=1; \
 	$(MAKE) --no-print-directory flat-timing || failed=1; \
