@@ -8,9 +8,10 @@ from collections import Counter
 # seen whole. This runs the kit's antenna deck on the assembled GDS, with its diode credit made layer by layer:
 # the stock deck counts a diode on the net at every layer, even one that only a higher metal joins.
 name = os.environ.get("ITEM", "top_crossing_antenna")
-gds = os.environ["GDS"]
+# KLayout takes a relative report path from the layout's folder, so every path is made absolute.
+gds = os.path.abspath(os.environ["GDS"])
 top_cell = os.environ.get("TOP_CELL", "pcl_top")
-work = os.environ["WORK"]
+work = os.path.abspath(os.environ["WORK"])
 threads = os.environ.get("THREADS", "4")
 timeout_s = int(os.environ.get("TIMEOUT_S", "10800"))
 shown = 10
