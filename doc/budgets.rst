@@ -384,3 +384,29 @@ clocking the east strip 0.45 ns early met the bound but moved ``u_lookup3``'s
 registers 0.17 ns later and broke three of its early input bounds at the
 fast corner, and a larger hold margin at the strip for the repairs doubled
 the hold buffers and overflowed global routing at the strip.
+
+The sixth route (``runs/top_sixth_route.rst``) puts an
+``sg13g2_dlygate4sd2_1`` in front of each of the east strip's loads on those
+outputs, and times the test-input rule at the driver, as flat timing does.
+The partition is on its fourth route, with a diode beside each input pin. The
+run gives setup +0.998 ns and hold +0.137 ns at the slow corner and hold
++0.018 ns at the fast corner, and all 40 groups are within budget at both
+corners. This is the closing set. Worst of the four instances:
+
+==============  ==============  ============  =============  ============  =============
+group           budget, early   used, slow    early, slow    used, fast    early, fast
+==============  ==============  ============  =============  ============  =============
+header in       7.0, -0.2       5.794         -0.107         5.114         -0.078
+header out      5.0, 0          4.923         0.392          4.723         0.196
+control in      6.2, 0          5.401         0.330          2.238         0.099
+result out      6.4, -0.5       5.055         -0.022         2.147         0.015
+bus in          5.6, -0.2       1.490         -0.094         0.539         -0.051
+bus out         5.6, 0          2.112         0.125          0.812         0.114
+test in         7.2, 0          6.897         0.150          5.674         0.020
+scan in         6.6, 0          5.609         0.299          5.021         0.100
+scan out        5.9, 0          4.523         0.357          4.615         0.160
+reset in        6.2             2.567         n/a            1.234         n/a
+==============  ==============  ============  =============  ============  =============
+
+The smallest margins are ``u_lookup1``'s test inputs at the fast corner
+(0.020 ns) and ``u_lookup3``'s bus outputs at the fast corner (0.114 ns).
