@@ -96,7 +96,7 @@ targets-negative:
 	GDS=$(TARGETS_NEGATIVE)/antenna.gds $(TARGETS_PYTHON) scripts/targets/antenna_sample.py
 	! GDS=$(TARGETS_NEGATIVE)/antenna.gds TOP_CELL=antenna_sample WORK=$(TARGETS_NEGATIVE)/antenna \
 	  $(TARGETS_PYTHON) scripts/targets/crossing_antenna.py > $(TARGETS_NEGATIVE)/antenna.log 2>&1
-	grep -E '^FAIL  top_crossing_antenna +6 markers' $(TARGETS_NEGATIVE)/antenna.log
+	grep -E '^FAIL  top_crossing_antenna +1 over, 0 standing' $(TARGETS_NEGATIVE)/antenna.log
 
 	{ cat flow/lookup/func.sdc; echo 'set_max_transition -clock_path 0.01 [all_clocks]'; } > $(TARGETS_NEGATIVE)/func.sdc
 	! LEVEL=lookup MODE=func CORNER=slow MODE_SDC=$(TARGETS_NEGATIVE)/func.sdc ODB=$(TARGETS_LOOKUP_ODB) \

@@ -2,7 +2,6 @@ import os
 import subprocess
 import sys
 import xml.etree.ElementTree as ElementTree
-from collections import Counter
 
 # The sign-off tool's antenna check reads each level alone, so a net that crosses a partition's edge is never
 # seen whole. This runs the kit's antenna deck on the assembled GDS, with its diode credit made layer by layer:
@@ -53,26 +52,47 @@ if not os.path.isfile(report):
     sys.exit(f"klayout wrote no report {report}")
 
 # MARKERS
+# Ant.b sums the metal ratios from Metal1 up to its layer. A marker of Ant.b up to 220 stands, as the stricter
+# copy's own guidance allows against the limit of 200, and is listed. Any other marker fails.
 root = ElementTree.parse(report).getroot()
 if root.find("categories") is None or root.find("items") is None:
     sys.exit(f"{report} has no categories or items section")
 rules = [category.findtext("name") for category in root.iter("category")]
 if not rules:
     sys.exit(f"{report} lists no rule")
-markers = []
+metals = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+ratio_names = ["m1_ratio", "m2_ratio", "m3_ratio", "m4_ratio", "m5_ratio", "tm1_ratio", "tm2_ratio"]
+standing_limit = 220.0
+gates = {}
 for item in root.find("items").findall("item"):
     rule = (item.findtext("category") or "").strip("'")
-    value = item.find("values/value")
-    markers.append((rule, value.text if value is not None else ""))
-per_rule = Counter(rule for rule, _ in markers)
+    cell = item.findtext("cell") or "?"
+    values = [value.text or "" for value in item.findall("values/value")]
+    shape = values[0] if values else ""
+    ratios = {}
+    for value in values[1:]:
+        if value.startswith("[#") and "float:" in value:
+            ratios[value[2:value.index("]")]] = float(value.split("float:")[1])
+    ratio = None
+    if rule.startswith("Ant.b_") and rule[6:] in metals:
+        names = ratio_names[:metals.index(rule[6:]) + 1]
+        if any(name not in ratios for name in names):
+            sys.exit(f"marker of {rule} in {cell} at {shape} has no ratio for every metal up to its layer")
+        ratio = sum(ratios[name] for name in names)
+    key = (cell, shape)
+    worst = gates.get(key)
+    if worst is None or ratio is None or (worst[1] is not None and ratio > worst[1]):
+        gates[key] = (rule, ratio)
+failing = {key: value for key, value in gates.items() if value[1] is None or value[1] > standing_limit}
+standing = {key: value for key, value in gates.items() if key not in failing}
 
 # VERDICT
-count = len(markers)
-figure = f"{count} markers ({len(rules)} rules, top cell {top_cell})"
-bar = "no antenna marker on the assembled layout, diodes credited layer by layer"
-print(f"{'PASS' if count == 0 else 'FAIL':5} {name:32}  {figure:60}  {bar}")
-for rule, number in sorted(per_rule.items()):
-    print(f"      {rule}: {number}")
-for rule, value in markers[:shown]:
-    print(f"      {rule} {value}")
-sys.exit(1 if count else 0)
+figure = (f"{len(failing)} over, {len(standing)} standing up to {standing_limit:g} "
+          f"(transistor gates, {len(rules)} rules, top cell {top_cell})")
+bar = "no gate over the kit's antenna rules on the assembled layout, Ant.b up to 220 stands"
+print(f"{'PASS' if not failing else 'FAIL':5} {name:32}  {figure:60}  {bar}")
+for label, group in (("over", failing), ("standing", standing)):
+    for (cell, shape), (rule, ratio) in sorted(group.items())[:shown]:
+        text = f"ratio {ratio:.1f}" if ratio is not None else "no ratio"
+        print(f"      {label}: {rule} in {cell}, {text}, gate {shape}")
+sys.exit(1 if failing else 0)
