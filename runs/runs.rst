@@ -14,10 +14,10 @@ detailed router's violations in the DRC column, since the deck's run on it
 had not finished when it was recorded. The top's third route and its ECO
 give sign-off's timing and the flow's area, and the DRC column is the deck's
 where it ran ("7/9 0": seven of the deck's nine rule files reported no
-marker, two had not finished). The top's fourth and fifth routes give
+marker, two had not finished). The top's fourth, fifth and sixth routes give
 sign-off's figures after the ECO, with the DRC column counted without the
-kit's extra rules, and the trials of the fifth route give flat timing
-(``make flat-timing``) after their ECO.
+kit's extra rules, and the trials of the fifth route and the first build of
+the sixth give flat timing (``make flat-timing``) after their ECO.
 
 ===================  ==========  =========  ========  ========  =======  ========  =======  ============================
 run                  level       stage      WNS (ns)  TNS (ns)  hold     overflow  DRC      standard-cell area
@@ -42,13 +42,19 @@ top fifth, trial x6  pcl_top     5_route    n/a       n/a       n/a      2,123  
 top fifth, trial x8  pcl_top     5_1_grt    n/a       n/a       n/a      2,124     n/a      stopped after global route
 top fifth, trial x9  pcl_top     5_1_grt    n/a       n/a       n/a      2,773     n/a      stopped after global route
 top fifth route      pcl_top     ECO        +0.952    0         +0.077   0         0        190,543 um² (sign-off)
+lookup fourth route  pcl_lookup  6_final    +0.358    0         +0.023   0         0        234,907 um² (sign-off)
+top sixth, first     pcl_top     ECO        +0.993    0         +0.018   0         not run  n/a
+top sixth route      pcl_top     ECO        +0.871    0         +0.077   0         not run  186,470 um² (sign-off)
 ===================  ==========  =========  ========  ========  =======  ========  =======  ============================
 
 Records: ``trial_synthesis.rst``, ``lookup_trial_place.rst``,
 ``top_trial_place.rst``, ``lookup_first_route.rst``, ``top_first_route.rst``,
 ``lookup_second_route.rst``, ``top_second_route.rst``, ``lookup_third_route.rst``,
 ``top_third_route.rst``, ``top_eco.rst``, ``top_eco_second.rst``, ``top_fourth_route_trial.rst``,
-``top_fourth_route.rst``, ``top_fifth_route.rst``, ``signoff_lookup.rst``, ``signoff_top_second.rst``,
-``signoff_top.rst``, ``signoff_top_eco.rst``, ``signoff_top_fourth.rst``, ``signoff_top_fifth.rst`` and ``bench_rtl.rst`` (the testbench's first run on the RTL). Pictures: ``pcl_lookup_place.png``,
-``pcl_top_place.png``, ``pcl_lookup_route.png``, ``pcl_top_route.png``,
-``pcl_top_fourth_route.png`` and ``pcl_top_fifth_route.png``.
+``top_fourth_route.rst``, ``top_fifth_route.rst``, ``top_sixth_route.rst`` (also the
+partition's fourth route), ``signoff_lookup.rst``, ``signoff_top_second.rst``,
+``signoff_top.rst``, ``signoff_top_eco.rst``, ``signoff_top_fourth.rst``, ``signoff_top_fifth.rst``,
+``signoff_sixth.rst`` and ``bench_rtl.rst`` (the testbench's first run on the RTL). Pictures:
+``pcl_lookup_place.png``, ``pcl_top_place.png``, ``pcl_lookup_route.png`` (fourth
+route), ``pcl_top_route.png``, ``pcl_top_fourth_route.png``, ``pcl_top_fifth_route.png``
+and ``pcl_top_sixth_route.png``.

@@ -62,8 +62,8 @@ reason = "reserved bits of the result word, which the interface specifies as 0"
 
 # DRC DECKS
 # The top's flattened layout (15.1 mm2) takes the extra rule files of the kit's
-# deck flat on one thread: two whole runs stopped them unfinished after four and
-# five hours. The top is over 10,000 cells, so the extra rules are left out as at
-# a release; the partition's runs check them on the same partition layout.
+# deck flat on one thread: whole runs stopped them unfinished after four and
+# five hours. The setting leaves them out only above 10,000 cells, as at a
+# release. The sixth route has 8,951, so they run, and two of them stay open.
 [decks]
 extra_rules = false

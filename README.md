@@ -12,28 +12,42 @@ its own clock and the outer stages of the packet-buffer write bus. The
 specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`.
 
-![pcl_top, fifth route, after its ECO](runs/pcl_top_fifth_route.png)
+![pcl_top, sixth route, after its ECO](runs/pcl_top_sixth_route.png)
 
-The routed partition is in `runs/pcl_lookup_route.png`, and the top's third
-and fourth routes in `runs/pcl_top_route.png` and
-`runs/pcl_top_fourth_route.png`.
+The routed partition is in `runs/pcl_lookup_route.png`, and the top's third,
+fourth and fifth routes in `runs/pcl_top_route.png`,
+`runs/pcl_top_fourth_route.png` and `runs/pcl_top_fifth_route.png`.
 
 Both levels are routed to GDS, and the routed top is repaired by a scripted
 ECO (`make eco-top`). The partition's whole sign-off run gives SIGNOFF PASS
-on the revised port budgets. The top after its ECO gives SIGNOFF PASS on the
-fifth route, which the flow now builds (`runs/signoff_top_fifth.rst`), and
-gave it on the fourth (`runs/signoff_top_fourth.rst`). The kit's extra DRC
-rules are left out of the top's runs, as the sign-off tool allows for a
-design of over 10,000 cells and as its release bar does. They ran flat on
-one thread and had not finished after five hours on the top, while they
-pass on the partition.
+on its fourth route, with the locked outline goal. On the top's sixth route
+every sign-off check but DRC and the record of figures passes, before and
+after the ECO, with the routed top's hold miss before the ECO on the pending
+list. The DRC is not complete. The top now has fewer than 10,000 cells, so the tool runs
+the kit's extra rule files on it, and two of them (extra0 and extra4) run
+flat on one thread and have not finished on the top in any run. The design
+is therefore not signed off (`runs/signoff_sixth.rst`). The fifth route,
+with the extra rules left out, gave SIGNOFF PASS after its ECO
+(`runs/signoff_top_fifth.rst`).
 
-Flat timing on the fifth route (`runs/top_fifth_route.rst`) meets setup and
-hold at both corners, and every pin group is within its budget at the fast
-corner. At the slow corner the bus outputs of `u_lookup3` into the east
-strip miss their early bound by 0.142 ns, while hold on those paths passes.
-That miss stays open in `signoff/pending`, so the design is not signed
-off.
+Flat timing on the sixth route (`runs/top_sixth_route.rst`) meets setup and
+hold at both corners on every instance, and all 40 pin groups are within the
+one partition constraint set at both corners. The east strip's clock came
+later flat than its placement estimate, so each of its loads on
+`u_lookup3`'s bus outputs has a delay cell in front of it.
+
+The sign-off tool's antenna check reads each level alone and cannot see a
+net that crosses a partition's edge: the partition's abstract has no antenna
+figures, so the top does not check the gates behind a partition's inputs,
+and the partition does not see the top's metal. Both sides are protected by
+diodes, one beside each partition input pin inside the partition and one
+beside each top gate that a partition drives. The stand-in is the project's
+own check `top_crossing_antenna` in `make targets`: the kit's antenna deck,
+with its diode credit taken layer by layer, on the assembled top GDS. On the
+sixth route no transistor gate is over the rule. Two gates of one reset
+buffer inside the partition, on a net that does not cross the edge, reach a
+ratio of 200.6 against the limit of 200, and stand under the stricter copy's
+allowance of 220.
 
 ## RTL freeze
 
@@ -49,65 +63,71 @@ and frozen as:
 | `pcl_lookup` | 1670.40 um | 1360.80 um | 2.273 mm² |
 | `pcl_top` | 6970 um | 2170 um | 15.125 mm² |
 
-At 50% utilization the partition's 233,927 um² of routed cells would need
-467,854 um² of free core. No macro arrangement that keeps the four instances
-in a row and the die near 3 to 1 gets there, so the partition stays at 32.1%.
+At 50% utilization the partition's 234,907 um² of routed cells (fourth
+route) would need about 470,000 um² of free core. Of the macro arrangements
+compared in the specification, flat and upright, the one that keeps the die
+near 3 to 1 and comes closest turns SRAM B upright and reaches 41.1% with
+room for its pins. It is not adopted, so the partition stays at 32.2%.
 
 ## Targets and results
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 87.5 MHz, setup uncertainty 0.35 ns, 5% derate | partition +0.418 ns; top after ECO, fifth route +0.952 ns (fourth +0.834 ns); flat, fifth route +1.053 ns | sign-off runs, flat timing |
-| hold, every corner | 50 ps uncertainty | partition +0.007 ns; top after ECO, fifth route +0.077 ns (fourth +0.075 ns); flat, fifth route +0.031 ns slow and +0.012 ns fast | sign-off runs, flat timing |
-| port budgets, one constraint set for four instances | derived, revised once, confirmed by flat timing | revised set, fifth route: 40 of 40 pin groups at the fast corner, 39 of 40 at the slow (bus outputs of `u_lookup3` 0.142 ns early, open) | flat timing, `doc/budgets.rst` |
-| DRC and LVS | no marker, no waiver | partition 0 markers, LVS clean; top after ECO, fourth and fifth routes: 0 markers without the kit's extra rules (left out above 10,000 cells, unchecked on the top), LVS clean | sign-off runs |
-| antenna | the kit's rules | partition clean; top after ECO, fifth route clean | sign-off runs |
+| core clock, slow corner (1.08 V, 125 C) | 87.5 MHz, setup uncertainty 0.35 ns, 5% derate | partition +0.358 ns; top after ECO, sixth route +0.871 ns; flat, sixth route +0.998 ns | sign-off runs, flat timing |
+| hold, every corner | 50 ps uncertainty | partition +0.023 ns; top after ECO, sixth route +0.077 ns; flat, sixth route +0.137 ns slow and +0.018 ns fast | sign-off runs, flat timing |
+| port budgets, one constraint set for four instances | derived, revised once, confirmed by flat timing | revised set, sixth route: 40 of 40 pin groups at both corners | flat timing, `doc/budgets.rst` |
+| DRC and LVS | no marker, no waiver | partition 0 markers, LVS clean; top, sixth route: LVS clean before and after the ECO; before the ECO the kit's main rule files and four of its six extra rule files 0 markers, two extra rule files unfinished; after the ECO DRC not run (open) | sign-off runs |
+| antenna | the kit's rules | partition clean; top before and after ECO clean; assembled top GDS, stricter copy of the kit's deck: 0 gates over, 2 at 200.6 inside the partition (standing up to 220) | sign-off runs, `make targets` |
 | pin slew | the Liberty limits | partition clean; top after ECO clean | sign-off runs |
 | APB and scan clocks | 50 MHz asynchronous, 25 MHz shift | both modes timed at every corner | sign-off runs |
 | throughput | 500 keys per 1000 cycles | 500 | testbench `test=workload` |
 | lookup latency | at most 28 cycles | 27 (largest over all runs) | testbench |
 | bus latency | exactly 6 cycles | 6 | testbench |
-| outline | about 3 to 1 | 6970 x 2170 um, 3.21 to 1 | `make targets` |
-| partition utilization | 50% at RTL freeze | 32.1% (open, see RTL freeze) | `make targets` |
+| outline | about 3 to 1, frozen at RTL freeze | 6970 x 2170 um, 3.21 to 1; die-area goals pass at both levels | `make targets`, sign-off runs |
+| partition utilization | 50% at RTL freeze | 32.2% (open, see RTL freeze) | `make targets` |
 | channels between instances | at most 40 um | 30.24 um | `make targets` |
 | routing layers | Metal5 in the partition, TopMetal1 at the top | partition none above Metal5, top none above TopMetal1 | sign-off runs |
-| static IR drop | 3% (2.0% partition, 1.0% top) | partition 0.109%; top after ECO 0.065% | sign-off runs |
+| static IR drop | 3% (2.0% partition, 1.0% top) | partition 0.105%; top after ECO 0.039% | sign-off runs |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | 0 markers | `make targets` |
-| clock insertion and skew | own bars: skew 0.5 ns, insertion 2.5 ns partition, 6.0 ns top | partition 1.83 ns, 0.23 ns; top, fifth route 4.52 ns, skew 0.465 ns (0.170 ns at the fast corner) | `make targets`, slow corner |
-| scan | full scan, chains stitched by location | 4 x 441 in the partition, 4 x 1764 through the partitions, 968 and 468 at the top; every chain shifts on the routed netlists of the fifth route | `make scan-shift-final` |
+| clock insertion and skew | own bars: skew 0.5 ns, insertion 2.5 ns partition, 6.0 ns top | partition 1.85 ns, 0.23 ns; top, sixth route 4.54 ns, skew 0.433 ns (0.178 ns at the fast corner) | `make targets`, slow corner |
+| scan | full scan, chains stitched by location | 4 x 441 in the partition, 4 x 1764 through the partitions, 968 and 468 at the top; every chain shifts on the routed netlists of the sixth route | `make scan-shift-final` |
 | reset | no control output unknown after reset | passes | `make xcheck` |
 | coverage | 90% of lines and branches | partition 100% and 99.3%, top 99.3% and 98.8% | `make check` |
-| cells | about 15,000 partition, 10,000 top | 12,847 standard cells in the partition (sign-off) | sign-off runs |
+| cells | about 15,000 partition, 10,000 top | 13,021 in the partition, 8,977 at the top after its ECO (standard cells, fill excluded) | sign-off runs |
 
 Figures marked sign-off come from the sign-off tool's runs on the routed
 layouts, with extracted parasitics, and the SRAM figures rest on the kit's
-Liberty models. The run records are in `runs/`.
+Liberty models. The figures of the partition's fourth route and the top's
+sixth route come from the runs of commit d07c62d
+(`runs/signoff_sixth.rst`). The run records are in `runs/`.
 
 ## Open items
 
-- Flat timing at the slow corner: the bus outputs of `u_lookup3` may change
-  0.142 ns before their early budget (the partition's mean arrival), while
-  hold on those paths passes flat by 0.031 ns. The partition's bus stage is
-  clocked about 0.2 ns after its mean. Three ways of meeting the bound at
-  the top were tried (`runs/top_fifth_route.rst`), and the budgets are not
-  revised again.
-- The kit's extra DRC rules are unchecked on the top. The tool leaves them
-  out of the top's runs by `decks.extra_rules = false`
-  (`signoff/pcl_top_common.toml`), and they pass on the partition.
-- The routed top before its ECO (`signoff/pcl_top.toml`) keeps its hold and
-  antenna misses, which the ECO mends. They stand in `signoff/pending`.
+- Partition utilization is 32.2% against 50% (see RTL freeze).
+- The sign-off tool cannot see antennas across the partition edge. The
+  project's own check stands in for it (see above). Two gates at 200.6
+  stand under its allowance of 220.
+- The top's DRC is incomplete. The kit's extra rule files extra0 and extra4
+  have not finished on the top (`signoff/pending`, reason starting with
+  `tool:`), and no own check stands in for them.
+- The routed top before its ECO (`signoff/pcl_top.toml`) keeps a hold miss
+  of 0.007 ns at the fast corner, which the ECO mends. It stands in
+  `signoff/pending`.
 - The partitions' Liberty views give every arc its late figure, with fixed
   setup, hold and insertion figures taken at the partition's own input
   drive. The top's hold repairs scale the partitions' early delays by 0.88,
   and its slew repair aims at 0.6 ns so that the views stay near their
   conditions (`runs/top_fourth_route.rst`).
 - The top's clock matching runs on placement estimates, which do not see
-  coupling. A trial in which the east strip's repeater chain ran beside the
-  wire to `u_lookup3`'s clock buffers came out 0.17 ns later there than
-  estimated (`runs/top_fifth_route.rst`).
-- Partition utilization is 32.1% against 50% (see RTL freeze).
+  coupling. The east strip's clock came about 0.27 ns later flat than
+  estimated on the fifth route, which the bus delay cells now cover, and
+  `u_lookup1`'s test inputs pass their early bound at the fast corner by
+  0.020 ns (`runs/top_sixth_route.rst`).
 - The bus band is 360 um, twice the plan's 180 um (see the partition
   placement record).
+- The top's figures in `runs/signoff.csv` are still the fifth route's,
+  since neither top run of the sixth reached its record. A run of the top
+  without `--record` fails the record check until they are written again.
 - Mutant survivors are listed in `runs/bench_rtl.rst`.
 - Every miss stands with its figure in `signoff/pending`.
 
@@ -138,9 +158,11 @@ checks below.
   per instance at the slow and fast corners (`make flat-timing`, described in
   `doc/flat_timing.rst`) and the targets that the sign-off tool does not
   measure (`make targets`: utilization, channels, outline aspect, clock
-  insertion and skew, TopMetal2 spacing, clock-path slew). Each own check
-  also has a negative run on a broken input. It takes hours and runs outside
-  CI.
+  insertion and skew, TopMetal2 spacing, antennas on the assembled top GDS,
+  clock-path slew). Each own check also has a negative run on a broken
+  input. It takes hours and runs outside CI. `SIGNOFF_JOBS` sets the sign-off
+  tool's jobs and `SIGNOFF_ARGS=--record` writes its figures to
+  `runs/signoff.csv`.
 - The hand-off views are in `build/`: the top's GDS, netlist, SPEF and SDC
   after the ECO under `build/top-eco/results/ihp-sg13g2/pcl_top/base/`
   (`6_final.*`),
