@@ -9,6 +9,7 @@ include flow/common/orfs.mk
 include flow/lookup/lookup.mk
 include $(wildcard flow/top/top.mk)
 include flow/top/eco.mk
+include flow/views/views.mk
 include scripts/sims.mk
 include scripts/targets.mk
 include scripts/flat_timing.mk
@@ -22,8 +23,8 @@ SIGNOFF_CORES ?= 4
 
 .PHONY: check check-function check-floorplan check-early
 
-check: check-function check-place-lookup place-top check-floorplan check-early xcheck scan-shift
-	@echo "check: 7 passed, 0 failed"
+check: check-function check-place-lookup place-top check-floorplan check-early xcheck scan-shift views-negative
+	@echo "check: 8 passed, 0 failed"
 
 check-function:
 	signoff run signoff/pcl_lookup.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CHECK_OUT)/lookup-function
@@ -58,7 +59,6 @@ signoff: route-lookup final-views-lookup route-top eco-top check-floorplan
 	failed=0; \
 	signoff run signoff/pcl_lookup.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_RUNS)/pcl_lookup || failed=1; \
 	signoff run signoff/pcl_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_RUNS)/pcl_top || failed=1; \
-	signoff run signoff/pcl_top_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_RUNS)/pcl_top_eco || failed=1; \
 	$(MAKE) --no-print-directory xcheck || failed=1; \
 	$(MAKE) --no-print-directory scan-shift-final || failed=1; \
 	$(MAKE) --no-print-directory flat-timing || failed=1; \

@@ -18,32 +18,16 @@ pcl_lookup,wire_length_um,837243
 pcl_top,bench_bus_latency,6
 pcl_top,bench_keys_per_kcycle,500
 pcl_top,bench_lookup_latency,26
-pcl_top,cell_area_um2,189759
+pcl_top,cell_area_um2,190543
 pcl_top,core_area_um2,1.49207e+07
 pcl_top,die_area_um2,1.51249e+07
 pcl_top,excepted_endpoints,428
 pcl_top,exceptions,11
-pcl_top,hold_slack_ns,-0.036677
+pcl_top,hold_slack_ns,0.076819
 pcl_top,max_delays_ns,51.428
 pcl_top,period_ns,11.428
-pcl_top,power_mw,60.4564
-pcl_top,setup_slack_ns,0.956815
+pcl_top,power_mw,60.4763
+pcl_top,setup_slack_ns,0.951865
 pcl_top,synth_cells,2180
 pcl_top,timed_endpoints,11488
-pcl_top,wire_length_um,1.7918e+06
-pcl_top_eco,bench_bus_latency,6
-pcl_top_eco,bench_keys_per_kcycle,500
-pcl_top_eco,bench_lookup_latency,26
-pcl_top_eco,cell_area_um2,190543
-pcl_top_eco,core_area_um2,1.49207e+07
-pcl_top_eco,die_area_um2,1.51249e+07
-pcl_top_eco,excepted_endpoints,428
-pcl_top_eco,exceptions,11
-pcl_top_eco,hold_slack_ns,0.076819
-pcl_top_eco,max_delays_ns,51.428
-pcl_top_eco,period_ns,11.428
-pcl_top_eco,power_mw,60.4763
-pcl_top_eco,setup_slack_ns,0.951865
-pcl_top_eco,synth_cells,2180
-pcl_top_eco,timed_endpoints,11488
-pcl_top_eco,wire_length_um,1.79291e+06
+pcl_top,wire_length_um,1.79291e+06

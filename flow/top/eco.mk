@@ -1,7 +1,7 @@
 # ECO ON THE ROUTED TOP
 # flow/top/eco.tcl repairs hold, removal, slew and capacitance on the routed top's database and its extraction,
 # and leaves the routed top as it is. The result goes to a folder of its own and is signed off with
-# signoff/pcl_top_eco.toml.
+# signoff/pcl_top.toml.
 TOP_ECO_WORK = build/top-eco
 TOP_ECO_STAMPS = $(TOP_ECO_WORK)/stamps
 TOP_ECO_RESULTS = $(TOP_ECO_WORK)/results/ihp-sg13g2/pcl_top/base

@@ -1,0 +1,37 @@
+set level $::env(VIEWS_LEVEL)
+set corner $::env(VIEWS_CORNER)
+set out $::env(VIEWS_OUT)
+
+read_db $::env(VIEWS_ODB)
+foreach lib $::env(VIEWS_LIBS) {
+  read_liberty $lib
+}
+
+# PARASITICS
+# The kit's extraction rules give nominal wires. The slow and fast files take 12% more and less capacitance, as
+# the sign-off command's corners do.
+set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(VIEWS_RULES)
+adjust_rc -cc_factor $scale -gndc_factor $scale
+write_spef $out/${level}_$corner.spef
+read_spef $out/${level}_$corner.spef
+
+if {$::env(VIEWS_MODEL) eq "0"} {
+  exit
+}
+
+# TIMING MODEL
+# write_timing_model counts an input's driving cell into every arc, and the integrator's timer adds its own
+# driver again, so the model is written without the constraint's driving cells.
+rename set_driving_cell project_set_driving_cell
+proc set_driving_cell {args} {}
+set ::clock_tree_built 1
+set ::SIGNOFF_MODE func
+source $::env(VIEWS_SDC)
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/$level.lef
+}
