@@ -61,6 +61,7 @@ signoff: route-lookup final-views-lookup route-top eco-top check-floorplan
 	signoff run signoff/pcl_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_RUNS)/pcl_top || failed=1; \
 	$(MAKE) --no-print-directory xcheck || failed=1; \
 	$(MAKE) --no-print-directory scan-shift-final || failed=1; \
+	$(MAKE) --no-print-directory views-run || failed=1; \
 	$(MAKE) --no-print-directory flat-timing || failed=1; \
 	$(MAKE) --no-print-directory targets || failed=1; \
 	$(MAKE) --no-print-directory flat-timing-negative targets-negative || failed=1; \

@@ -34,13 +34,17 @@ Inputs
 variable                    default
 ==========================  ==================================================
 ``FLAT_TOP_NETLIST``        ``build/top-eco/.../pcl_top/base/6_final.v``
-``FLAT_TOP_SPEF``           ``build/top-eco/.../pcl_top/base/6_final.spef``
 ``FLAT_LOOKUP_NETLIST``     ``build/lookup/.../pcl_lookup/base/6_final.v``
-``FLAT_LOOKUP_SPEF``        ``build/lookup/.../pcl_lookup/base/6_final.spef``
+``FLAT_SPEF``               ``build/views``, with ``pcl_top_CORNER.spef``
+                            and ``pcl_lookup_CORNER.spef``
 ``FLAT_BUDGETS``            ``flow/lookup/budgets.tcl``
 ==========================  ==================================================
 
-The make targets stop if one of the four design files is missing. Each can be
+The parasitics are the hand-off views of ``make views``. Both levels are
+extracted with the kit's rules, and the slow and fast files take 12% more and
+less capacitance, as the sign-off command's corners do.
+
+The make targets stop if one of the six design files is missing. Each can be
 set on the make command line.
 
 
@@ -99,6 +103,15 @@ Their rows are timed in a second pass with both free, as the partition's flow
 times them against their budget.
 
 
+Results per instance
+====================
+
+``make flat-timing-tables FLAT_RUN="..."`` writes the tables below from the
+last run's reports, with the run named in ``FLAT_RUN``.
+
+.. include:: flat_timing_instances.rst
+
+
 Trial runs
 ==========
 
@@ -116,8 +129,8 @@ top's nets and clock tree have no parasitics.
 Limits
 ======
 
-- One SPEF per level serves both corners. The flow extracts no separate
-  minimum and maximum RC.
+- The corners scale the extracted capacitance only. Resistance is the same
+  at both.
 - The used delays do not compare the slew at the boundary with the partition's
   ``sg13g2_buf_4`` driver, and the early delay of an input gives no credit for
   that driver's delay.
