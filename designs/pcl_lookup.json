@@ -52,7 +52,9 @@
       "+test=crossing",
       "+test=bus",
       "+test=window",
-      "+test=tags"
+      "+test=tags",
+      "+test=start_alone +verilator+rand+reset+2",
+      "+test=start_both +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

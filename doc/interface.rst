@@ -198,7 +198,8 @@ its first access cycle, and ``apb_pready`` rises in the second, together with
 takes effect at the end of the first access cycle. ``apb_pready`` stays low
 while the APB block is in reset and in the first cycle after its reset
 synchronizer releases it, so a transfer that meets the end of a reset waits
-and is then performed.
+and is then performed. With ``test_mode`` at 1 the synchronizer is bypassed,
+and the block is in reset exactly while ``presetn`` is low.
 
 ========  =============  ======  =====  ==================================================
 address   name           access  reset  content

@@ -740,3 +740,152 @@ the end of ``t+1`` and give the select and the next address cycle ``t+2``,
 which is the read rule of the frame schedule. The top's macros are faster
 (about 6.4 to 6.7 ns for 512x64 and 7.3 to 7.6 ns for 1024x64) and use the
 same structure.
+
+
+Verification
+============
+
+The testbench drives ``pcl_top`` at its ports only. It checks every result
+and every packet-buffer word against the reference model, holds
+``hdr_ready`` to the rule of the section Key builder, and reads
+``apb_pready`` before every ``pclk`` edge. Both levels list the same twelve
+``+test`` runs for their bench, so ``make check`` runs all of them on the RTL
+at each level. The runs ``start_alone`` and ``start_both`` take
+``+verilator+rand+reset+2``, which starts every register and memory at
+random.
+
+The table lists every test that the requirements name. Sign-off results
+come from the runs with the ``--out`` folders ``lookup-tests`` and
+``top-tests`` (``signoff run ... --only design,bench,coverage,mutants``) on
+commit COMMIT. Where a test covers only part of a requirement, the third
+column says which part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 46 18
+
+   * - requirement
+     - test
+     - what is covered
+     - last result
+   * - ``rst_n`` alone in mid-traffic
+     - ``+test=core_reset``, ``+test=start_alone``
+     - Three resets of 16 to 22 cycles while a header is open on stream 0
+       and all four streams carry traffic. Keys cut by a reset give no
+       result, all others are checked, and ``bank_sel`` is kept. Then one of
+       16 cycles behind four queued commands (``LOST`` grows by 3 or 4, the
+       swap is not executed) and one with an empty FIFO (``LOST`` unchanged).
+       ``start_alone`` adds one of exactly 16 cycles under traffic.
+     - pass, ``top-tests`` and ``lookup-tests``, commit COMMIT
+   * - ``presetn`` alone in mid-traffic
+     - ``+test=apb_reset``, ``+test=start_alone``
+     - One of 8 to 12 ``pclk`` cycles under traffic, with every lookup
+       checked. Then one of 8 cycles behind four queued commands (``LOST``
+       grows by 2 to 4, and the swap is executed exactly when nothing was
+       counted), and new tables to show that no stale command is replayed.
+       ``start_alone`` adds one of exactly 8 cycles under traffic.
+     - pass, ``top-tests`` and ``lookup-tests``, commit COMMIT
+   * - an access in the first cycle after ``rst_n`` ends
+     - every run that applies ``rst_n``, ``+test=start_alone``,
+       ``+test=start_both``, ``+test=core_reset``
+     - In every run, ``hdr_ready`` must be 0 up to the first cycle after the
+       partition's release and 1 in the next. A beat held on a stream at the
+       release must be taken in exactly that next cycle (three releases with
+       four held beats each, in ``start_alone`` and ``start_both``). A swap
+       whose ``CMD`` write starts in the first ``pclk`` cycle after ``rst_n``
+       rose must be either refused with ``apb_pslverr`` and dropped, or taken
+       and executed (``start_alone``, where it was taken and executed).
+       ``core_reset`` shows that a release met a waiting first beat and a
+       waiting later beat.
+     - pass, ``top-tests`` and ``lookup-tests``, commit COMMIT
+   * - an access in the first cycle after ``presetn`` ends
+     - ``+test=apb_reset``, ``+test=start_alone``, ``+test=start_both``
+     - A write to ``CMD_DATA0`` or ``CMD_DATA1`` whose setup phase starts as
+       ``presetn`` rises must be performed without ``apb_pslverr``: after
+       ``presetn`` alone (``apb_reset`` once, ``start_alone`` twice) and
+       after both resets (``start_alone`` and ``start_both``).
+     - pass, ``top-tests`` and ``lookup-tests``, commit COMMIT
+   * - no port accepts a transfer while the logic behind it is in reset
+     - every run, ``+test=apb_reset``, ``+test=start_alone``,
+       ``+test=start_both``
+     - ``hdr_ready`` is 0 while the partition is in reset, and
+       ``apb_pready`` is low at every ``pclk`` edge while the APB block is in
+       reset and in the first cycle after. A ``CMD`` write is refused while
+       the core side is in reset (``apb_reset``, ``start_alone``).
+       ``start_both`` repeats the ``hdr_ready`` and ``apb_pready`` checks
+       with ``test_mode`` at 1, with ``presetn`` asserted in the last cycle
+       of a read.
+     - pass, ``top-tests`` and ``lookup-tests``, commit COMMIT
+   * - each reset alone at its minimum length
+     - ``+test=core_reset``, ``+test=apb_reset``, ``+test=crossing``,
+       ``+test=bus``, ``+test=start_alone``
+     - ``rst_n`` for 16 cycles in ``core_reset`` (behind commands and with
+       an empty FIFO), ``crossing``, ``bus`` and ``start_alone`` (twice).
+       ``presetn`` for 8 cycles in ``apb_reset`` (behind commands),
+       ``crossing`` and ``start_alone`` (twice).
+     - pass, ``top-tests`` and ``lookup-tests``, commit COMMIT
+   * - both resets together at their minimum length
+     - ``+test=both_reset``, ``+test=crossing``, ``+test=start_alone``,
+       ``+test=start_both``, ``make xcheck``
+     - 16 ``clk`` and 8 ``pclk`` cycles together: four times in
+       ``both_reset`` behind queued commands with ``LOST`` above 0, each
+       with a random release order, then ``ACTIVE`` 0, ``LOST`` 0 and the
+       FIFO empty. ``crossing`` at 15 offsets, ``start_alone`` under traffic and
+       ``start_both`` from a random start. ``make xcheck`` holds both from an
+       all-unknown start in a four-state simulation, and no control output
+       is unknown after the release.
+     - pass, ``top-tests`` and ``lookup-tests``, commit COMMIT; ``make
+       xcheck`` pass, commit COMMIT
+   * - each reset from a random start state
+     - ``+test=start_alone``, ``+test=start_both``, ``make xcheck``
+     - ``start_alone`` gives ``presetn`` alone for exactly 8 cycles from a
+       random start, then ``rst_n`` alone for exactly 16 cycles on a core
+       side that has had no reset yet. ``start_both`` gives both together
+       for their minimum from a random start. Each pin is held high for its
+       first three clock edges and then asserted. A synchronizer output that
+       starts at 0 gives the simulator no falling edge, and a register with
+       a gated clock would then keep its start value through the reset
+       (``CMD_DATA0`` did). Each run has one random start, fixed by the seed
+       that the sign-off tool gives. ``rst_n`` alone with an APB side that
+       has never been reset is not tested, because the interface defines
+       nothing for it.
+     - pass, ``top-tests`` and ``lookup-tests``, commit COMMIT
+   * - each reset in each cycle of a transfer between clocks
+     - ``+test=crossing``
+     - A swap's ``CMD`` write crosses into ``clk``, and a reset at its
+       minimum length is asserted at a given offset from the write's setup
+       phase. ``rst_n`` at every ``clk`` cycle 0 to 14, ``presetn`` at every
+       ``pclk`` cycle 2 to 8, both at every ``clk`` cycle 0 to 14. With a
+       table write queued ahead, ``rst_n`` at every fourth cycle 0 to 60 and
+       ``presetn`` at every third cycle 2 to 38. Every step checks that the
+       swap is executed once or counted once in ``LOST``. ``presetn`` is not
+       asserted in cycles 0 and 1, which lie inside the transfer, where no
+       transfer may be made with ``presetn`` low. The crossings back into
+       ``pclk`` (``STATUS``, ``LOST``, ``ACTIVE``) are read after each step
+       and not swept.
+     - pass, ``top-tests`` and ``lookup-tests``, commit COMMIT
+   * - lookup latency at most 28 cycles without contention
+     - every run, figure from ``+test=workload``, ``+test=alignment``,
+       ``+test=window``, ``+test=tags``
+     - Every key that launches in its first slot after its last beat must
+       give its result within 28 cycles. ``alignment`` reaches all eight
+       alignments of the last beat to the launch slot on every stream.
+     - pass, largest 27, ``top-tests`` and ``lookup-tests``, commit COMMIT
+   * - bus crossing in exactly six cycles
+     - every run, figure from ``+test=workload`` and ``+test=bus``
+     - Every word with ``pbw_in_ctrl[0]`` set must leave at the east edge six
+       cycles later, unchanged, and ``pbw_out_ctrl[0]`` must match the valid
+       bit sent six cycles earlier.
+     - pass, 6 to 6 cycles, ``top-tests`` and ``lookup-tests``, commit
+       COMMIT
+   * - the bus crossing
+     - ``+test=bus``, ``+test=start_alone``, ``+test=start_both``
+     - Gaps, bursts and random density across ``rst_n`` alone, ``presetn``
+       alone and both, with at least 20 words sent during resets. After a
+       random start the words are checked from the sixth cycle on.
+     - pass, ``top-tests`` and ``lookup-tests``, commit COMMIT
+
+The same runs on the synthesized and final netlists belong to the sign-off
+tool's gate-level check, which these runs leave out. Mutant survivors and the
+reason each stays are in the testbench run record (Testbench on the first
+RTL, section Mutants).

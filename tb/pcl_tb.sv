@@ -36,6 +36,7 @@ module pcl_tb;
   // DUT PORTS
   logic rst_n = 1'b0;
   logic presetn = 1'b0;
+  logic test_mode = 1'b0;
   logic [3:0] hdr_valid = '0;
   wire [3:0] hdr_ready;
   logic [3:0] hdr_first = '0;
@@ -68,7 +69,7 @@ module pcl_tb;
     .pclk           (pclk),
     .presetn        (presetn),
     .scan_en        (1'b0),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_in        (6'd0),
     .scan_out       (scan_out),
     .hdr0_valid     (hdr_valid[0]),
@@ -140,6 +141,8 @@ module pcl_tb;
   bit apb_low = 1'b1;
   bit apb_busy = 1'b0;
   int apb_cycle = 0;
+  bit [3:0] presetn_at_edge = 4'hF;   // presetn at the last four pclk edges, newest in bit 0
+  bit ready_check = 1'b1;
 
   // frame phase and write activity
   bit phase_known = 1'b0;
@@ -173,6 +176,7 @@ module pcl_tb;
   bit pend_exact [STREAMS] = '{default: 1'b0};
   int pend_accept [STREAMS] = '{default: 0};
   int pend_launch [STREAMS] = '{default: -1};
+  int last_accept [STREAMS] = '{default: -1};
   int keys_made = 0;
   int keys_dropped = 0;
 
@@ -478,6 +482,9 @@ module pcl_tb;
   // HEADER READY
   function void check_ready();
     bit want;
+    if (!ready_check) begin
+      return;
+    end
     for (int s = 0; s < STREAMS; s++) begin
       if (core_window(cycle, 4, 4)) begin
         if (hdr_ready[s] !== 1'b0) begin
@@ -485,6 +492,9 @@ module pcl_tb;
         end
         ready_before[s] = 1'b0;
         continue;
+      end
+      if (!core_low && cycle == core_release + 5 && hdr_ready[s] !== 1'b1) begin
+        fail($sformatf("hdr%0d_ready low in the second cycle after the partition's release", s));
       end
       if (pend_valid[s]) begin
         if (pend_launch[s] >= 0 ? cycle > pend_launch[s] + FRAME : cycle > pend_accept[s] + 2 * FRAME) begin
@@ -667,6 +677,7 @@ module pcl_tb;
     end
 
     accept_beat(s, job);
+    last_accept[s] = cycle;
     beat_index[s]++;
     if (beat_index[s] == job.beats) begin
       current[s] = null;
@@ -791,6 +802,21 @@ module pcl_tb;
         drive_stream(s);
       end
       bus_step();
+    end
+  end
+
+  // APB READY IN RESET
+  // Read 1 ns before each rising edge of pclk. The APB block is in reset from
+  // the second edge after presetn falls, or at once in test mode, and
+  // apb_pready stays low then and in the first cycle after the release.
+  always @(negedge pclk) begin
+    #9;
+    presetn_at_edge = {presetn_at_edge[2:0], presetn};
+    if (test_mode ? presetn_at_edge[1:0] != 2'b11 : presetn_at_edge[3:2] != 2'b11) begin
+      if (apb_pready !== 1'b0) begin
+        fail($sformatf("apb_pready high at pclk edge %0d with the APB block in reset (test_mode %0b)", pclk_cycle + 1,
+                       test_mode));
+      end
     end
   end
 
@@ -1147,6 +1173,106 @@ module pcl_tb;
     check_status(3'b100, where);
   endtask
 
+  // RESET EDGES
+  // A one-beat header with its fields past its end, so the result carries the
+  // error flag and action 0 whatever the tables hold.
+  function pcl_job error_job(input int stream);
+    return shaped_job(stream, null, 1, rng.range(0, 255), rng.range(200, 255));
+  endfunction
+
+  // For a start that no reset of both domains has cleared.
+  task automatic take_banks();
+    bit [7:0] active;
+    read_active(active);
+    for (int t = 0; t < TENANTS; t++) begin
+      transitions[t].delete();
+      bank_base[t] = int'(active[t]);
+      model.bank_sel[t] = active[t];
+    end
+  endtask
+
+  // Called at the release of rst_n. A beat held there is taken in the second
+  // cycle after the partition's release, 4 cycles later.
+  task automatic check_held_beats(input string where);
+    bit held [STREAMS];
+    int release_cycle;
+    int count;
+    release_cycle = core_release;
+    count = 0;
+    for (int s = 0; s < STREAMS; s++) begin
+      held[s] = hdr_valid[s];
+    end
+    while (cycle < release_cycle + 6) begin
+      @(negedge clk);
+    end
+    for (int s = 0; s < STREAMS; s++) begin
+      if (held[s]) begin
+        count++;
+        if (last_accept[s] != release_cycle + 5) begin
+          fail($sformatf("%s: beat held on stream %0d at the release taken in cycle %0d, expected %0d", where, s,
+                         last_accept[s], release_cycle + 5));
+        end
+      end
+    end
+    note($sformatf("%s: %0d beats held at the release", where, count));
+  endtask
+
+  // An APB write that starts in the first pclk cycle after presetn rose waits
+  // for the block and is then performed.
+  task automatic first_cycle_write(input bit [7:0] address, input string where);
+    bit [31:0] marker;
+    bit [31:0] value;
+    bit error;
+    marker = rng.next();
+    apb_transfer(1'b1, address, marker, 1'b1, value, error);
+    if (error) begin
+      fail($sformatf("%s: write to %02h in the first cycle after presetn rose answered pslverr", where, address));
+    end
+    read_register(address, value);
+    if (value != marker) begin
+      fail($sformatf("%s: write to %02h in the first cycle after presetn rose was lost (read %08h)", where, address,
+                     value));
+    end
+  endtask
+
+  // A swap written in the first pclk cycle after rst_n rose is either refused
+  // and dropped, or taken and executed.
+  task automatic first_cycle_swap(input int tenant, input string where);
+    bit [31:0] cmd;
+    bit [31:0] value;
+    bit [7:0] active;
+    bit error;
+    bit executed;
+    int lost_before;
+    int lost;
+    int target;
+    read_lost(lost_before);
+    read_active(active);
+    target = 1 - int'(active[tenant]);
+    cmd = command_word(OP_SWAP, target, tenant, 0, 0);
+    core_reset(16);
+    apb_transfer(1'b1, ADDR_CMD, cmd, 1'b0, value, error);
+    if (!error) begin
+      note_push(cmd, 64'd0);
+    end
+    settle(40);
+    read_active(active);
+    read_lost(lost);
+    executed = int'(active[tenant]) == target;
+    note($sformatf("%s: swap in the first cycle after rst_n rose, pslverr %0b, executed %0b", where, error, executed));
+    if (error == executed) begin
+      fail($sformatf("%s: swap after rst_n rose with pslverr %0b was executed %0b", where, error, executed));
+    end
+    if (lost != lost_before) begin
+      fail($sformatf("%s: LOST moved from %0d to %0d", where, lost_before, lost));
+    end
+    if (!error) begin
+      resolve_bank(tenant, int'(active[tenant]));
+    end
+    check_status(3'b100, where);
+    quiet = 1'b1;
+  endtask
+
   // TEST: WORKLOAD
   task automatic test_workload();
     pcl_profile profile;
@@ -1472,7 +1598,10 @@ module pcl_tb;
     marker = rng.next();
     apb_transfer(1'b1, ADDR_DATA0, marker, 1'b1, value, first_error);
     read_register(ADDR_DATA0, value);
-    if (!first_error && value != marker) begin
+    if (first_error) begin
+      fail("write in the first cycle after presetn rose answered pslverr");
+    end
+    else if (value != marker) begin
       fail($sformatf("write in the first cycle after presetn rose was lost without pslverr (read %08h)", value));
     end
     read_register(ADDR_DATA1, value);
@@ -1882,6 +2011,232 @@ module pcl_tb;
     print_lookup_latency = 1'b1;
   endtask
 
+  // RANDOM START
+  // Runs with +verilator+rand+reset+2 start every register and memory at
+  // random. Both pins start high, because a synchronizer output that starts
+  // at 0 gives the simulator no falling edge, and a register with a gated
+  // clock would then keep its start value through the reset. Nothing is judged
+  // before the reset that defines it.
+  task automatic random_start();
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    core_low = 1'b0;
+    apb_low = 1'b0;
+    core_assert = -1000;
+    core_release = -1000;
+    result_check_from = 32'h7FFF_FFFF;
+    bus_check_from = 0;
+    bus_mode = 1;
+    bus_density = 30;
+    while (cycle < 3 || pclk_cycle < 3) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // TEST: RESETS ALONE FROM A RANDOM START
+  task automatic test_start_alone();
+    pcl_profile profile;
+    bit [31:0] value;
+    bit [7:0] active;
+    bit error;
+    int tenant;
+    watchdog_limit = 40000;
+    random_start();
+
+    // presetn alone for exactly 8 pclk edges, then a write in the first cycle
+    apb_reset(8);
+    first_cycle_write(ADDR_DATA1, "presetn from a random start");
+    read_register(ADDR_DATA0, value);
+    if (value != 32'd0) begin
+      fail($sformatf("CMD_DATA0 reads %08h after the APB reset", value));
+    end
+
+    // rst_n alone for exactly 16 clk edges on a core side that never had a reset
+    fork
+      core_reset(16);
+      begin
+        wait (core_low);
+        result_check_from = core_assert + 2;
+        repeat (3) @(negedge pclk);
+        apb_write(ADDR_CMD, command_word(OP_SWAP, 1, 0, 0, 0), error);
+        if (!error) begin
+          fail("command accepted while the core side is in reset");
+        end
+        take_banks();
+      end
+      begin
+        while (!core_low || cycle < core_assert + 5) begin
+          @(negedge clk);
+        end
+        for (int s = 0; s < STREAMS; s++) begin
+          jobs[s].push_back(error_job(s));
+        end
+        while (core_low) begin
+          @(negedge clk);
+        end
+        check_held_beats("rst_n from a random start");
+      end
+    join
+    settle(40);
+    check_status(3'b100, "after rst_n from a random start");
+
+    // tables and traffic, then each reset alone in mid-traffic
+    tenant = rng.range(0, TENANTS - 1);
+    load_tenant(tenant, profile);
+    wait_quiet();
+    traffic_profiles.push_back(profile);
+    start_traffic(100000, 2, 8, 2, 10);
+    settle(rng.range(40, 80));
+    first_cycle_swap((tenant + rng.range(1, TENANTS - 1)) % TENANTS, "rst_n in mid-traffic");
+    settle(rng.range(40, 80));
+    apb_reset(8);
+    first_cycle_write(ADDR_DATA0, "presetn in mid-traffic");
+    read_register(ADDR_DATA1, value);
+    if (value != 32'd0) begin
+      fail($sformatf("CMD_DATA1 reads %08h after the APB reset", value));
+    end
+    settle(20 * FRAME);
+
+    // both together for their minimum under one-beat headers that need no tables
+    traffic_profiles.delete();
+    start_traffic(100000, 1, 1, 2, 0);
+    settle(40);
+    fork
+      begin
+        both_reset(16, 8, 1'b1);
+        first_cycle_write(ADDR_DATA0, "both resets in mid-traffic");
+      end
+      begin
+        while (!core_low) begin
+          @(negedge clk);
+        end
+        while (core_low) begin
+          @(negedge clk);
+        end
+        check_held_beats("both resets in mid-traffic");
+      end
+    join
+    settle(30);
+    check_clean("both resets in mid-traffic");
+    stop_traffic();
+    wait_drained();
+    read_active(active);
+    if (active != 8'd0) begin
+      fail($sformatf("ACTIVE = %02h at the end", active));
+    end
+  endtask
+
+  // TEST: BOTH RESETS FROM A RANDOM START, AND TEST MODE
+  task automatic test_start_both();
+    pcl_profile profile;
+    bit [31:0] value;
+    bit error;
+    int waits;
+    watchdog_limit = 40000;
+    random_start();
+
+    // 16 clk and 8 pclk edges together, with a beat held on every stream
+    fork
+      begin
+        both_reset(16, 8, 1'b1);
+        first_cycle_write(ADDR_DATA0, "both from a random start");
+        read_register(ADDR_DATA1, value);
+        if (value != 32'd0) begin
+          fail($sformatf("CMD_DATA1 reads %08h after both resets", value));
+        end
+      end
+      begin
+        wait (core_low);
+        result_check_from = core_assert + 2;
+        while (cycle < core_assert + 5) begin
+          @(negedge clk);
+        end
+        for (int s = 0; s < STREAMS; s++) begin
+          jobs[s].push_back(error_job(s));
+        end
+        wait (!core_low);
+        check_held_beats("both from a random start");
+      end
+    join
+    check_clean("both from a random start");
+    load_tenant(rng.range(0, TENANTS - 1), profile);
+    wait_quiet();
+    traffic_profiles.push_back(profile);
+    start_traffic(40, 2, 8, 2, 0);
+    wait_drained();
+
+    // TEST MODE
+    // The synchronizers are bypassed, so each block is in reset exactly while
+    // its pin is low. No headers are sent, because every clock gate is held
+    // open and the interface defines no traffic then.
+    ready_check = 1'b0;
+    @(negedge clk);
+    test_mode = 1'b1;
+    settle(8);
+
+    // presetn falls in the last cycle of a read, with apb_pready high
+    @(negedge pclk);
+    apb_busy = 1'b1;
+    apb_psel = 1'b1;
+    apb_pwrite = 1'b0;
+    apb_paddr = ADDR_STATUS;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    do begin
+      @(negedge pclk);
+      waits++;
+    end while (apb_pready !== 1'b1 && waits < 8);
+    if (apb_pready !== 1'b1) begin
+      fail("apb_pready never rose in test mode");
+    end
+    presetn = 1'b0;
+    apb_low = 1'b1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_busy = 1'b0;
+    repeat (8) @(posedge pclk);
+    @(negedge pclk);
+    presetn = 1'b1;
+    apb_low = 1'b0;
+    apb_transfer(1'b0, ADDR_STATUS, 32'd0, 1'b1, value, error);
+    if (error || value != 32'd4) begin
+      fail($sformatf("STATUS read in the first cycle after presetn in test mode: %08h pslverr %0b", value, error));
+    end
+
+    // rst_n for 16 edges, with hdr_ready read after every falling edge
+    fork
+      core_reset(16);
+      begin
+        @(negedge clk);
+        #1;
+        while (core_low) begin
+          if (hdr_ready !== 4'b0000) begin
+            fail($sformatf("hdr_ready %04b with rst_n low in test mode", hdr_ready));
+          end
+          @(negedge clk);
+          #1;
+        end
+        if (hdr_ready !== 4'b0000) begin
+          fail($sformatf("hdr_ready %04b in the cycle of the release in test mode", hdr_ready));
+        end
+        @(negedge clk);
+        #1;
+        if (hdr_ready !== 4'b1111) begin
+          fail($sformatf("hdr_ready %04b one cycle after the release in test mode", hdr_ready));
+        end
+      end
+    join
+    settle(8);
+    test_mode = 1'b0;
+    ready_check = 1'b1;
+    check_status(3'b100, "after test mode");
+
+    // the tables and banks are kept, so lookups go on as before
+    start_traffic(40, 2, 8, 2, 0);
+    wait_drained();
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -1913,6 +2268,8 @@ module pcl_tb;
       "bus": test_bus();
       "window": test_window();
       "tags": test_tags();
+      "start_alone": test_start_alone();
+      "start_both": test_start_both();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_drained();
