@@ -755,9 +755,9 @@ at each level. The runs ``start_alone`` and ``start_both`` take
 random.
 
 The table lists every test that the requirements name. Sign-off results
-come from the runs with the ``--out`` folders ``lookup-tests`` and
-``top-tests`` (``signoff run ... --only design,bench,coverage,mutants``) on
-commit COMMIT. Where a test covers only part of a requirement, the third
+come from the sign-off tool's runs of ``make check`` (``--only
+lock,design,bench,coverage,mutants``, folders ``build/check/lookup-function``
+and ``build/check/top-function``) on commit a1d218a. Where a test covers only part of a requirement, the third
 column says which part.
 
 .. list-table::
@@ -776,7 +776,7 @@ column says which part.
        16 cycles behind four queued commands (``LOST`` grows by 3 or 4, the
        swap is not executed) and one with an empty FIFO (``LOST`` unchanged).
        ``start_alone`` adds one of exactly 16 cycles under traffic.
-     - pass, ``top-tests`` and ``lookup-tests``, commit COMMIT
+     - pass, ``make check``, commit a1d218a
    * - ``presetn`` alone in mid-traffic
      - ``+test=apb_reset``, ``+test=start_alone``
      - One of 8 to 12 ``pclk`` cycles under traffic, with every lookup
@@ -784,7 +784,7 @@ column says which part.
        grows by 2 to 4, and the swap is executed exactly when nothing was
        counted), and new tables to show that no stale command is replayed.
        ``start_alone`` adds one of exactly 8 cycles under traffic.
-     - pass, ``top-tests`` and ``lookup-tests``, commit COMMIT
+     - pass, ``make check``, commit a1d218a
    * - an access in the first cycle after ``rst_n`` ends
      - every run that applies ``rst_n``, ``+test=start_alone``,
        ``+test=start_both``, ``+test=core_reset``
@@ -797,14 +797,14 @@ column says which part.
        and executed (``start_alone``, where it was taken and executed).
        ``core_reset`` shows that a release met a waiting first beat and a
        waiting later beat.
-     - pass, ``top-tests`` and ``lookup-tests``, commit COMMIT
+     - pass, ``make check``, commit a1d218a
    * - an access in the first cycle after ``presetn`` ends
      - ``+test=apb_reset``, ``+test=start_alone``, ``+test=start_both``
      - A write to ``CMD_DATA0`` or ``CMD_DATA1`` whose setup phase starts as
        ``presetn`` rises must be performed without ``apb_pslverr``: after
        ``presetn`` alone (``apb_reset`` once, ``start_alone`` twice) and
        after both resets (``start_alone`` and ``start_both``).
-     - pass, ``top-tests`` and ``lookup-tests``, commit COMMIT
+     - pass, ``make check``, commit a1d218a
    * - no port accepts a transfer while the logic behind it is in reset
      - every run, ``+test=apb_reset``, ``+test=start_alone``,
        ``+test=start_both``
@@ -815,7 +815,7 @@ column says which part.
        ``start_both`` repeats the ``hdr_ready`` and ``apb_pready`` checks
        with ``test_mode`` at 1, with ``presetn`` asserted in the last cycle
        of a read.
-     - pass, ``top-tests`` and ``lookup-tests``, commit COMMIT
+     - pass, ``make check``, commit a1d218a
    * - each reset alone at its minimum length
      - ``+test=core_reset``, ``+test=apb_reset``, ``+test=crossing``,
        ``+test=bus``, ``+test=start_alone``
@@ -823,7 +823,7 @@ column says which part.
        an empty FIFO), ``crossing``, ``bus`` and ``start_alone`` (twice).
        ``presetn`` for 8 cycles in ``apb_reset`` (behind commands),
        ``crossing`` and ``start_alone`` (twice).
-     - pass, ``top-tests`` and ``lookup-tests``, commit COMMIT
+     - pass, ``make check``, commit a1d218a
    * - both resets together at their minimum length
      - ``+test=both_reset``, ``+test=crossing``, ``+test=start_alone``,
        ``+test=start_both``, ``make xcheck``
@@ -834,8 +834,8 @@ column says which part.
        ``start_both`` from a random start. ``make xcheck`` holds both from an
        all-unknown start in a four-state simulation, and no control output
        is unknown after the release.
-     - pass, ``top-tests`` and ``lookup-tests``, commit COMMIT; ``make
-       xcheck`` pass, commit COMMIT
+     - pass, ``make check``, commit a1d218a; ``make
+       xcheck`` pass, commit a1d218a
    * - each reset from a random start state
      - ``+test=start_alone``, ``+test=start_both``, ``make xcheck``
      - ``start_alone`` gives ``presetn`` alone for exactly 8 cycles from a
@@ -849,7 +849,7 @@ column says which part.
        that the sign-off tool gives. ``rst_n`` alone with an APB side that
        has never been reset is not tested, because the interface defines
        nothing for it.
-     - pass, ``top-tests`` and ``lookup-tests``, commit COMMIT
+     - pass, ``make check``, commit a1d218a
    * - each reset in each cycle of a transfer between clocks
      - ``+test=crossing``
      - A swap's ``CMD`` write crosses into ``clk``, and a reset at its
@@ -863,27 +863,26 @@ column says which part.
        transfer may be made with ``presetn`` low. The crossings back into
        ``pclk`` (``STATUS``, ``LOST``, ``ACTIVE``) are read after each step
        and not swept.
-     - pass, ``top-tests`` and ``lookup-tests``, commit COMMIT
+     - pass, ``make check``, commit a1d218a
    * - lookup latency at most 28 cycles without contention
      - every run, figure from ``+test=workload``, ``+test=alignment``,
        ``+test=window``, ``+test=tags``
      - Every key that launches in its first slot after its last beat must
        give its result within 28 cycles. ``alignment`` reaches all eight
        alignments of the last beat to the launch slot on every stream.
-     - pass, largest 27, ``top-tests`` and ``lookup-tests``, commit COMMIT
+     - pass, largest 27, ``make check``, commit a1d218a
    * - bus crossing in exactly six cycles
      - every run, figure from ``+test=workload`` and ``+test=bus``
      - Every word with ``pbw_in_ctrl[0]`` set must leave at the east edge six
        cycles later, unchanged, and ``pbw_out_ctrl[0]`` must match the valid
        bit sent six cycles earlier.
-     - pass, 6 to 6 cycles, ``top-tests`` and ``lookup-tests``, commit
-       COMMIT
+     - pass, 6 to 6 cycles, ``make check``, commit a1d218a
    * - the bus crossing
      - ``+test=bus``, ``+test=start_alone``, ``+test=start_both``
      - Gaps, bursts and random density across ``rst_n`` alone, ``presetn``
        alone and both, with at least 20 words sent during resets. After a
        random start the words are checked from the sixth cycle on.
-     - pass, ``top-tests`` and ``lookup-tests``, commit COMMIT
+     - pass, ``make check``, commit a1d218a
 
 The same runs on the synthesized and final netlists belong to the sign-off
 tool's gate-level check, which these runs leave out. Mutant survivors and the

@@ -52,11 +52,11 @@ caught, below the bar of 26. Running all ten runs there too brought it over
 the bar.
 
 We reproduced the result with ``signoff run ... --only
-design,bench,mutants -j 4`` at both levels (run folders ``lookup-mutants``
-and ``top-mutants``), answered the survivors that a port can show, and ran
-the sign-off tool again with ``--only design,bench,coverage,mutants`` (run
-folders ``lookup-tests`` and ``top-tests``). The draw was left as it is, so
-both runs judge the same mutants.
+design,bench,mutants -j 4`` at both levels on the bench of commit c525ccd, answered the
+survivors that a port can show, and ran the sign-off tool again with the
+runs of ``make check`` (``--only lock,design,bench,coverage,mutants``) on
+commit a1d218a. The draw was left as it is, so both runs judge the same
+mutants.
 
 ==========  ============  ======  =====  ===
 level       draw          before  after  bar
