@@ -98,8 +98,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/antenna.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_global_route.tcl
 
 # FILL
-# Decap cells added after detailed routing break Metal1 rules, so fill uses the plain filler cells only.
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Decap cells added after detailed routing break Metal1 rules, so fill uses the plain filler cells only. The wide
+# ones come first: with only the narrow two, fillers were 1.3 million of the top's flattened cells, and the kit's
+# extra DRC rules, which run flat, did not finish on it.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # REPAIR
 export HOLD_SLACK_MARGIN = 0.05
