@@ -410,3 +410,29 @@ reset in        6.2             2.567         n/a            1.234         n/a
 
 The smallest margins are ``u_lookup1``'s test inputs at the fast corner
 (0.020 ns) and ``u_lookup3``'s bus outputs at the fast corner (0.114 ns).
+
+Flat timing then moved to the parasitics that ``make views`` extracts for
+each corner, with 12% more capacitance at the slow corner and 12% less at the
+fast one, as sign-off's corners take them. On the same netlists (build of
+commit 1acfe41) every group still meets its budget at both corners, with
+setup +0.828 ns and hold +0.153 ns at the slow corner and hold +0.015 ns at
+the fast corner. Worst of the four instances:
+
+==============  ==============  ============  =============  ============  =============
+group           budget, early   used, slow    early, slow    used, fast    early, fast
+==============  ==============  ============  =============  ============  =============
+header in       7.0, -0.2       5.892         -0.088         5.079         -0.078
+header out      5.0, 0          4.949         0.409          4.706         0.183
+control in      6.2, 0          5.586         0.309          2.152         0.114
+result out      6.4, -0.5       5.475         0.060          1.961         -0.004
+bus in          5.6, -0.2       1.540         -0.093         0.531         -0.053
+bus out         5.6, 0          2.118         0.109          0.818         0.117
+test in         7.2, 0          7.030         0.161          5.619         0.023
+scan in         6.6, 0          5.689         0.340          4.993         0.088
+scan out        5.9, 0          4.534         0.371          4.594         0.148
+reset in        6.2             2.666         n/a            1.165         n/a
+==============  ==============  ============  =============  ============  =============
+
+The smallest margins are now ``u_lookup1``'s test inputs at the fast corner
+(0.023 ns) and the test inputs' used delay at the slow corner (0.170 ns under
+7.2 ns).

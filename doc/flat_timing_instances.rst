@@ -1,6 +1,6 @@
 .. Written by scripts/flat_timing/instance_tables.py from the reports of make flat-timing. Do not edit.
 
-The tables below come from make flat-timing on the sixth route (partition fourth route, top after its ECO, build of commit 37892ce). The verdict lines of the two corners were::
+The tables below come from make flat-timing on the build of commit 1acfe41 (partition fourth route, top sixth route after its ECO, parasitics from make views). The verdict lines of the two corners were::
 
     flat-timing slow: PASS, 15 checks, 0 failed
     flat-timing fast: PASS, 15 checks, 0 failed
@@ -13,16 +13,16 @@ All figures are in ns. ``least`` is the group's early bound and ``early`` its sm
    =======  ===  ======  =====  =========  ==========  ==========  =========  =========  ==========  ==========  =========  ======
    group    dir  budget  least  slow used  slow early  slow setup  slow hold  fast used  fast early  fast setup  fast hold  status
    =======  ===  ======  =====  =========  ==========  ==========  =========  =========  ==========  ==========  =========  ======
-   header   in   7.000   -0.2   5.794      0.28        1.527       0.96       5.114      0.093       4.377       0.341      PASS
-   header   out  5.000   0.0    4.653      0.425       5.415       0.825      4.603      0.196       6.064       0.29       PASS
-   control  in   6.200   0.0    5.266      0.937       4.76        1.716      2.238      0.359       8.289       0.775      PASS
-   result   out  6.400   -0.5   3.928      0.777       4.735       1.74       1.714      0.299       8.355       0.676      PASS
-   bus      in   5.600   -0.2   0.929      0.18        8.404       0.979      0.378      0.049       9.944       0.348      PASS
-   bus      out  5.600   0.0    1.823      0.613       8.524       0.733      0.752      0.228       10.006      0.228      PASS
-   test     in   7.200   0.0    6.157      0.734       1.458       1.658      5.39       0.309       4.298       0.644      PASS
-   scan     in   6.600   0.0    5.609      0.299       3.872       0.841      5.021      0.1         5.371       0.253      PASS
-   scan     out  5.900   0.0    1.889      0.428       7.267       1.33       0.914      0.16        9.405       0.493      PASS
-   reset    in   6.200   -      2.44       1.299       7.741       1.929      1.234      0.521       9.425       0.941      PASS
+   header   in   7.000   -0.2   5.892      0.319       1.361       1.037      5.079      0.082       4.432       0.313      PASS
+   header   out  5.000   0.0    4.673      0.443       5.369       0.856      4.591      0.183       6.085       0.274      PASS
+   control  in   6.200   0.0    5.44       0.954       4.517       1.804      2.152      0.353       8.402       0.723      PASS
+   result   out  6.400   -0.5   4.217      0.903       4.365       1.829      1.593      0.267       8.508       0.637      PASS
+   bus      in   5.600   -0.2   0.967      0.198       8.374       0.995      0.363      0.042       9.956       0.344      PASS
+   bus      out  5.600   0.0    1.808      0.594       8.444       0.725      0.762      0.241       10.007      0.237      PASS
+   test     in   7.200   0.0    6.266      0.79        1.159       1.77       5.342      0.289       4.418       0.599      PASS
+   scan     in   6.600   0.0    5.689      0.34        3.708       0.935      4.993      0.088       5.436       0.22       PASS
+   scan     out  5.900   0.0    2.017      0.462       6.997       1.438      0.844      0.148       9.526       0.451      PASS
+   reset    in   6.200   -      2.552      1.336       7.591       2.037      1.165      0.507       9.511       0.874      PASS
    =======  ===  ======  =====  =========  ==========  ==========  =========  =========  ==========  ==========  =========  ======
 
 .. table:: ``u_lookup1``
@@ -30,16 +30,16 @@ All figures are in ns. ``least`` is the group's early bound and ``early`` its sm
    =======  ===  ======  =====  =========  ==========  ==========  =========  =========  ==========  ==========  =========  ======
    group    dir  budget  least  slow used  slow early  slow setup  slow hold  fast used  fast early  fast setup  fast hold  status
    =======  ===  ======  =====  =========  ==========  ==========  =========  =========  ==========  ==========  =========  ======
-   header   in   7.000   -0.2   5.706      0.124       1.708       0.894      5.06       0.008       4.471       0.263      PASS
-   header   out  5.000   0.0    4.646      0.456       5.389       0.868      4.617      0.228       6.035       0.326      PASS
-   control  in   6.200   0.0    5.401      0.527       4.649       0.862      2.196      0.188       8.456       0.303      PASS
-   result   out  6.400   -0.5   2.684      -0.022      6.146       1.387      1.206      0.015       8.921       0.513      PASS
-   bus      in   5.600   -0.2   1.005      -0.02       8.524       0.733      0.39       -0.047      10.006      0.228      PASS
-   bus      out  5.600   0.0    1.562      0.745       8.778       0.853      0.659      0.323       10.095      0.317      PASS
-   test     in   7.200   0.0    5.599      0.15        2.191       0.868      5.031      0.02        4.696       0.273      PASS
-   scan     in   6.600   0.0    1.976      0.742       7.267       1.33       0.886      0.203       9.405       0.493      PASS
-   scan     out  5.900   0.0    1.495      0.591       7.743       1.504      0.706      0.278       9.643       0.608      PASS
-   reset    in   6.200   -      1.986      1.14        8.271       1.429      0.89       0.437       9.814       0.587      PASS
+   header   in   7.000   -0.2   5.795      0.149       1.561       0.934      5.03       0.008       4.516       0.256      PASS
+   header   out  5.000   0.0    4.661      0.474       5.344       0.902      4.604      0.212       6.059       0.307      PASS
+   control  in   6.200   0.0    5.586      0.519       4.438       0.878      2.132      0.195       8.531       0.298      PASS
+   result   out  6.400   -0.5   2.897      0.06        5.875       1.459      1.113      -0.004      9.038       0.482      PASS
+   bus      in   5.600   -0.2   1.031      -0.028      8.444       0.725      0.385      -0.041      10.007      0.237      PASS
+   bus      out  5.600   0.0    1.555      0.739       8.689       0.857      0.661      0.325       10.104      0.316      PASS
+   test     in   7.200   0.0    5.653      0.161       1.962       0.908      5.015      0.023       4.783       0.264      PASS
+   scan     in   6.600   0.0    2.128      0.796       6.997       1.438      0.82       0.192       9.526       0.451      PASS
+   scan     out  5.900   0.0    1.557      0.642       7.554       1.631      0.67       0.252       9.725       0.552      PASS
+   reset    in   6.200   -      2.048      1.162       8.177       1.486      0.862      0.432       9.858       0.559      PASS
    =======  ===  ======  =====  =========  ==========  ==========  =========  =========  ==========  ==========  =========  ======
 
 .. table:: ``u_lookup2``
@@ -47,16 +47,16 @@ All figures are in ns. ``least`` is the group's early bound and ``early`` its sm
    =======  ===  ======  =====  =========  ==========  ==========  =========  =========  ==========  ==========  =========  ======
    group    dir  budget  least  slow used  slow early  slow setup  slow hold  fast used  fast early  fast setup  fast hold  status
    =======  ===  ======  =====  =========  ==========  ==========  =========  =========  ==========  ==========  =========  ======
-   header   in   7.000   -0.2   5.458      -0.107      1.894       0.558      4.967      -0.078      4.538       0.162      PASS
-   header   out  5.000   0.0    4.923      0.721       5.108       1.113      4.723      0.328       5.928       0.418      PASS
-   control  in   6.200   0.0    2.973      0.33        6.194       0.612      1.166      0.099       9.039       0.239      PASS
-   result   out  6.400   -0.5   4.224      1.097       4.68        2.661      1.736      0.478       8.421       1.019      PASS
-   bus      in   5.600   -0.2   0.948      -0.094      8.778       0.853      0.394      -0.051      10.095      0.317      PASS
-   bus      out  5.600   0.0    2.112      1.255       8.215       1.353      0.812      0.45        9.937       0.44       PASS
-   test     in   7.200   0.0    6.047      0.528       1.557       1.432      5.297      0.241       4.343       0.6        PASS
-   scan     in   6.600   0.0    1.872      0.72        7.743       1.504      0.838      0.227       9.643       0.608      PASS
-   scan     out  5.900   0.0    2.384      1.068       6.916       1.941      1.137      0.382       9.333       0.702      PASS
-   reset    in   6.200   -      1.811      0.986       8.463       1.153      0.794      0.38        9.924       0.445      PASS
+   header   in   7.000   -0.2   5.54       -0.088      1.761       0.618      4.94       -0.078      4.583       0.144      PASS
+   header   out  5.000   0.0    4.949      0.748       5.053       1.155      4.706      0.309       5.955       0.397      PASS
+   control  in   6.200   0.0    3.075      0.309       6.04        0.617      1.133      0.114       9.133       0.234      PASS
+   result   out  6.400   -0.5   4.578      1.229       4.275       2.804      1.586      0.421       8.569       0.965      PASS
+   bus      in   5.600   -0.2   0.984      -0.093      8.689       0.857      0.381      -0.053      10.104      0.316      PASS
+   bus      out  5.600   0.0    2.118      1.262       8.112       1.369      0.818      0.459       9.942       0.445      PASS
+   test     in   7.200   0.0    6.134      0.586       1.259       1.534      5.259      0.218       4.47        0.554      PASS
+   scan     in   6.600   0.0    2.017      0.793       7.554       1.631      0.772      0.206       9.725       0.552      PASS
+   scan     out  5.900   0.0    2.488      1.128       6.658       2.073      1.076      0.365       9.445       0.656      PASS
+   reset    in   6.200   -      1.867      1.009       8.377       1.201      0.77       0.373       9.963       0.424      PASS
    =======  ===  ======  =====  =========  ==========  ==========  =========  =========  ==========  ==========  =========  ======
 
 .. table:: ``u_lookup3``
@@ -64,14 +64,14 @@ All figures are in ns. ``least`` is the group's early bound and ``early`` its sm
    =======  ===  ======  =====  =========  ==========  ==========  =========  =========  ==========  ==========  =========  ======
    group    dir  budget  least  slow used  slow early  slow setup  slow hold  fast used  fast early  fast setup  fast hold  status
    =======  ===  ======  =====  =========  ==========  ==========  =========  =========  ==========  ==========  =========  ======
-   header   in   7.000   -0.2   5.764      0.207       1.842       0.878      5.023      -0.018      4.583       0.22       PASS
-   header   out  5.000   0.0    4.588      0.392       5.461       0.802      4.655      0.263       6.0         0.357      PASS
-   control  in   6.200   0.0    3.535      0.679       5.607       1.142      1.466      0.155       8.668       0.309      PASS
-   result   out  6.400   -0.5   5.055      0.747       3.869       2.283      2.147      0.531       8.019       1.086      PASS
-   bus      in   5.600   -0.2   1.49       0.424       8.215       1.353      0.539      0.085       9.937       0.44       PASS
-   bus      out  5.600   0.0    1.372      0.125       8.536       0.232      0.671      0.114       9.933       0.101      PASS
-   test     in   7.200   0.0    6.897      0.835       0.913       2.083      5.674      0.297       3.968       0.937      PASS
-   scan     in   6.600   0.0    2.576      1.23        6.916       1.941      1.059      0.331       9.333       0.702      PASS
-   scan     out  5.900   0.0    4.523      0.357       5.016       0.895      4.615      0.249       5.805       0.418      PASS
-   reset    in   6.200   -      2.567      1.639       7.738       1.859      1.092      0.615       9.623       0.724      PASS
+   header   in   7.000   -0.2   5.856      0.235       1.7         0.945      5.001      -0.013      4.613       0.209      PASS
+   header   out  5.000   0.0    4.602      0.409       5.418       0.833      4.634      0.239       6.032       0.331      PASS
+   control  in   6.200   0.0    3.676      0.67        5.41        1.199      1.41       0.166       8.793       0.297      PASS
+   result   out  6.400   -0.5   5.475      0.886       3.399       2.427      1.961      0.452       8.226       1.009      PASS
+   bus      in   5.600   -0.2   1.54       0.439       8.112       1.369      0.531      0.088       9.942       0.445      PASS
+   bus      out  5.600   0.0    1.37       0.109       8.499       0.209      0.661      0.117       9.957       0.1        PASS
+   test     in   7.200   0.0    7.03       0.902       0.566       2.233      5.619      0.281       4.126       0.866      PASS
+   scan     in   6.600   0.0    2.753      1.311       6.658       2.073      0.99       0.318       9.445       0.656      PASS
+   scan     out  5.900   0.0    4.534      0.371       4.918       0.946      4.594      0.227       5.863       0.383      PASS
+   reset    in   6.200   -      2.666      1.697       7.608       1.947      1.054      0.601       9.676       0.691      PASS
    =======  ===  ======  =====  =========  ==========  ==========  =========  =========  ==========  ==========  =========  ======
