@@ -60,14 +60,6 @@ what = "constant_output"
 names = ["res_data[29]", "res_data[30]", "res_data[31]"]
 reason = "reserved bits of the result word, which the interface specifies as 0"
 
-# DRC DECKS
-# The top's flattened layout (15.1 mm2) takes the extra rule files of the kit's
-# deck flat on one thread: whole runs stopped them unfinished after four and
-# five hours. The setting leaves them out only above 10,000 cells, as at a
-# release. The sixth route has 8,951, so they run, and two of them stay open.
-[decks]
-extra_rules = false
-
 # DATABASE AFTER THE ECO
 [files]
 synth = "build/top-final/results/ihp-sg13g2/pcl_top/base/1_2_yosys.v"
