@@ -66,3 +66,13 @@ signoff: route-lookup final-views-lookup route-top eco-top check-floorplan
 	$(MAKE) --no-print-directory targets || failed=1; \
 	$(MAKE) --no-print-directory flat-timing-negative targets-negative || failed=1; \
 	test $$failed -eq 0
+
+# RELEASE
+# The release bars on the built levels, after make signoff has run on the same build. The top's LVS finds the
+# partition's run of make signoff under build/signoff.
+.PHONY: release-signoff
+release-signoff:
+	failed=0; \
+	signoff run signoff/pcl_lookup.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/release-pcl_lookup || failed=1; \
+	signoff run signoff/pcl_top.toml --release -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/release-pcl_top || failed=1; \
+	test $$failed -eq 0

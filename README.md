@@ -126,6 +126,8 @@ is needed for the checks below.
   the assembled top GDS, clock-path slew). It takes hours.
   `SIGNOFF_JOBS` sets the tool's jobs and `SIGNOFF_ARGS=--record` writes its
   figures to `runs/signoff.csv`.
+- `make release-signoff` runs the sign-off tool with its release bars
+  (`--release`) on both levels of the build that `make signoff` judged.
 - `make views` writes the hand-off views of both levels into `build/views/`
   with `manifest.txt`: GDS (the assembled top with the partitions merged),
   LEF, Liberty at the slow, typical and fast corners (one session a corner),
