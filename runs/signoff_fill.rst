@@ -109,3 +109,24 @@ On the same build (commit 1acfe41):
   passes, with figures equal to the first build's. ``top_crossing_antenna``
   finds 0 gates over and the same 2 gates at 200.6 inside the partition.
 - ``make xcheck`` passes, and the negative runs fail on every planted fault.
+
+Whole run
+=========
+
+``make signoff SIGNOFF_JOBS=10 SIGNOFF_ARGS=--record`` then ran whole on
+commit dd25c95, on the same build, in 116 minutes. Make rebuilt only the
+top's trial placement, which the floorplan check reads::
+
+    SIGNOFF PASS pcl_lookup: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS pcl_top: 31 passed; not applicable: rebuilt, faults, record
+    PASS  drc          3 of 3 items passed, 5276 s
+    views: 22 files in build/views, commit cf3abea
+    flat-timing slow: PASS, 15 checks, 0 failed
+    flat-timing fast: PASS, 15 checks, 0 failed
+    targets FAIL: 18 passed, 1 failed, 8 not limited by the SDC
+    make: *** [Makefile:59: signoff] Error 1
+
+The one failure is ``lookup_utilization`` (32.2%), the miss on the pending
+list, so the target fails on it as it must. The scan shift, the four-state
+simulation and every negative run passed. The recorded figures equal those
+already in ``runs/signoff.csv``.

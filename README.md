@@ -95,9 +95,10 @@ Open:
 - Mutant survivors that no port can show: 4 of the partition's 30, and at
   the top one of 30 and one of the 20 control mutants (`runs/bench_rtl.rst`).
 - Release 1.0 from a clean checkout (`make check`, `make signoff`,
-  `make views` and `signoff run --release` on each level) has not been run.
-  `make signoff` has not yet been run whole on this build; its parts were
-  run one by one (`runs/signoff_fill.rst`).
+  `make views` and `make release-signoff`) has not been run. `make signoff`
+  ran whole on commit dd25c95 in 116 minutes: SIGNOFF PASS on both levels,
+  and every own check passes but the utilization target, on which the
+  target fails as it must (`runs/signoff_fill.rst`).
 
 ## Building, testing and sign-off
 
