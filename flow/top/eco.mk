@@ -18,9 +18,12 @@ TOP_ECO_ORFS = $(call orfs_make,$(TOP_ECO_WORK),$(TOP_CONFIG),TOP_LOOKUP_VIEWS=$
   ECO_START_SPEF=$(abspath $(TOP_FINAL_RESULTS))/6_final.spef \
   ECO_ROUTE_DRC=$(abspath $(TOP_FINAL_WORK))/reports/ihp-sg13g2/pcl_top/base/5_route_drc.rpt $(1))
 
-.PHONY: eco-top clean-top-eco
+.PHONY: eco-top top-eco-stage clean-top-eco
 
-eco-top: $(TOP_ECO_STAMP)
+# Through a new make, as for the routed top, since the stamp hashes the routed partition's views and GDS.
+eco-top: final-views-lookup
+	$(MAKE) --no-print-directory top-eco-stage
+top-eco-stage: $(TOP_ECO_STAMP)
 
 # The ECO writes the stage before the final report, so that the flow's report and GDS steps finish it.
 $(TOP_ECO_STAMP): | $(TOP_FINAL_ROUTE_STAMP)

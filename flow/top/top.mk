@@ -22,10 +22,17 @@ TOP_PLACE_STAMP := $(TOP_STAMPS)/place-$(call content_hash,$(TOP_PLACE_INPUTS),$
 TOP_ORFS = $(call orfs_make,$(TOP_WORK),$(TOP_CONFIG),$(1))
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/pcl_top/base
 
-.PHONY: synth-top place-top clean-top
+.PHONY: synth-top place-top top-synth-stage top-place-stage clean-top
 
-synth-top: $(TOP_SYNTH_STAMP)
-place-top: $(TOP_PLACE_STAMP)
+# A stamp's name is fixed when make reads this file, and it hashes the partition's views, which the same run
+# may write first. So each stage goes through a new make that reads the file after the views exist, or a later
+# make of the same run would see another hash and build the stage again.
+synth-top: views-lookup
+	$(MAKE) --no-print-directory top-synth-stage
+place-top: views-lookup
+	$(MAKE) --no-print-directory top-place-stage
+top-synth-stage: $(TOP_SYNTH_STAMP)
+top-place-stage: $(TOP_PLACE_STAMP)
 
 # Each stage overwrites the results of every later one, so their stamps go first.
 $(TOP_SYNTH_STAMP): | views-lookup
@@ -77,10 +84,15 @@ TOP_FINAL_LEF = $(TOP_FINAL_WORK)/pcl_lookup.lef
 TOP_FINAL_ORFS = $(call orfs_make,$(TOP_FINAL_WORK),$(TOP_CONFIG),TOP_LOOKUP_VIEWS=$(TOP_FINAL_VIEWS) TOP_LOOKUP_LEF=$(TOP_FINAL_LEF) \
   TOP_LOOKUP_GDS=$(TOP_FINAL_GDS) $(1))
 
-.PHONY: cts-top route-top clean-top-final
+.PHONY: cts-top route-top top-final-cts-stage top-final-route-stage clean-top-final
 
-cts-top: $(TOP_FINAL_CTS_STAMP)
-route-top: $(TOP_FINAL_ROUTE_STAMP)
+# Through a new make, as for the trial top, since these stamps hash the routed partition's views and GDS.
+cts-top: final-views-lookup
+	$(MAKE) --no-print-directory top-final-cts-stage
+route-top: final-views-lookup
+	$(MAKE) --no-print-directory top-final-route-stage
+top-final-cts-stage: $(TOP_FINAL_CTS_STAMP)
+top-final-route-stage: $(TOP_FINAL_ROUTE_STAMP)
 
 $(TOP_FINAL_SYNTH_STAMP): | final-views-lookup
 	@for file in $(TOP_FINAL_SYNTH_INPUTS); do test -f $$file || { echo "missing input $$file"; exit 1; }; done
