@@ -414,7 +414,8 @@ The smallest margins are ``u_lookup1``'s test inputs at the fast corner
 Flat timing then moved to the parasitics that ``make views`` extracts for
 each corner, with 12% more capacitance at the slow corner and 12% less at the
 fast one, as sign-off's corners take them. On the same netlists (build of
-commit 1acfe41) every group still meets its budget at both corners, with
+commit 1acfe41, and again in the release 1.0 run of commit 884bcf2 with
+equal figures) every group still meets its budget at both corners, with
 setup +0.828 ns and hold +0.153 ns at the slow corner and hold +0.015 ns at
 the fast corner. Worst of the four instances:
 

@@ -1,6 +1,6 @@
 .. Written by scripts/flat_timing/instance_tables.py from the reports of make flat-timing. Do not edit.
 
-The tables below come from make flat-timing on the build of commit 1acfe41 (partition fourth route, top sixth route after its ECO, parasitics from make views). The verdict lines of the two corners were::
+The tables below come from make flat-timing in the release run of commit 884bcf2, from a clean clone (partition fourth route, top sixth route after its ECO, parasitics from make views). The verdict lines of the two corners were::
 
     flat-timing slow: PASS, 15 checks, 0 failed
     flat-timing fast: PASS, 15 checks, 0 failed

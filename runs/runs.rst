@@ -18,8 +18,8 @@ marker, two had not finished). The top's fourth, fifth and sixth routes give
 sign-off's figures after the ECO, with the DRC column counted without the
 kit's extra rules, and the trials of the fifth route and the first build of
 the sixth give flat timing (``make flat-timing``) after their ECO. The
-wide-fill build of the sixth route (commit 1acfe41) counts the extra rules
-too.
+wide-fill build of the sixth route (commit 1acfe41) and the release build
+(commit 884bcf2, from a clean clone) count the extra rules too.
 
 ===================  ==========  =========  ========  ========  =======  ========  =======  ============================
 run                  level       stage      WNS (ns)  TNS (ns)  hold     overflow  DRC      standard-cell area
@@ -49,6 +49,8 @@ top sixth, first     pcl_top     ECO        +0.993    0         +0.018   0      
 top sixth route      pcl_top     ECO        +0.871    0         +0.077   0         not run  186,470 um² (sign-off)
 lookup wide fill     pcl_lookup  6_final    +0.358    0         +0.023   0         0        234,907 um² (sign-off)
 top wide fill        pcl_top     ECO        +0.871    0         +0.077   0         0        186,470 um² (sign-off)
+lookup release 1.0   pcl_lookup  6_final    +0.358    0         +0.023   0         0        234,907 um² (sign-off)
+top release 1.0      pcl_top     ECO        +0.871    0         +0.077   0         0        186,470 um² (sign-off)
 ===================  ==========  =========  ========  ========  =======  ========  =======  ============================
 
 Records: ``trial_synthesis.rst``, ``lookup_trial_place.rst``,
@@ -58,7 +60,7 @@ Records: ``trial_synthesis.rst``, ``lookup_trial_place.rst``,
 ``top_fourth_route.rst``, ``top_fifth_route.rst``, ``top_sixth_route.rst`` (also the
 partition's fourth route), ``signoff_lookup.rst``, ``signoff_top_second.rst``,
 ``signoff_top.rst``, ``signoff_top_eco.rst``, ``signoff_top_fourth.rst``, ``signoff_top_fifth.rst``,
-``signoff_sixth.rst``, ``signoff_fill.rst`` and ``bench_rtl.rst`` (the testbench's first run on the RTL). Pictures:
+``signoff_sixth.rst``, ``signoff_fill.rst``, ``release_1_0.rst`` and ``bench_rtl.rst`` (the testbench's first run on the RTL). Pictures:
 ``pcl_lookup_place.png``, ``pcl_top_place.png``, ``pcl_lookup_route.png`` (fourth
 route), ``pcl_top_route.png``, ``pcl_top_fourth_route.png``, ``pcl_top_fifth_route.png``
 and ``pcl_top_sixth_route.png``.

@@ -17,20 +17,24 @@ in `doc/interface.rst`, and chip integration reads `doc/integration.rst`.
 
 ## Status
 
-Both levels give SIGNOFF PASS on the build of commit 1acfe41: the partition
-on its fourth route (a `--release` run), and the top after its ECO on its
-sixth route, with the kit's whole DRC deck, the extra rule files included,
-and the locked outline goals (`runs/signoff_fill.rst`). Flat timing across
-both levels meets setup and hold at both corners on every instance, and
-every pin group of the one partition constraint set is within its budget.
-The RTL and the outline are frozen (the specification, Floorplan, Outline at
-RTL freeze). The one miss on the pending list is the partition's utilization
-(32.2% against 50%), and release 1.0 has not been made yet.
+Release 1.0 is commit 884bcf2, built and judged from a clean clone with an
+empty `build/` (`runs/release_1_0.rst`). Both levels give SIGNOFF PASS with
+the sign-off tool's release bars: the partition on its fourth route, and
+the top after its ECO on its sixth route, with the kit's whole DRC deck,
+the extra rule files included, and the locked outline goals. Flat timing
+across both levels meets setup and hold at both corners on every instance,
+and every pin group of the one partition constraint set is within its
+budget. The RTL and the outline are frozen (the specification, Floorplan,
+Outline at RTL freeze).
+
+The design is not signed off as a whole. The partition's utilization is
+32.2% against the 50% target, the one miss on the pending list, and
+`make signoff` fails on it in `make targets`.
 
 ## Targets and results
 
-Every figure comes from the build of commit 1acfe41 (the partition's fourth
-route and the top's sixth route after its ECO, `runs/signoff_fill.rst`),
+Every figure comes from the release run of commit 884bcf2 (the partition's
+fourth route and the top's sixth route after its ECO, `runs/release_1_0.rst`),
 unless the row says otherwise.
 
 | target | specification | result | run |
@@ -54,13 +58,17 @@ unless the row says otherwise.
 | clock insertion and skew | own bars: skew 0.5 ns, insertion 2.5 ns partition, 6.0 ns top | partition 1.85 ns, 0.23 ns; top 4.54 ns, 0.433 ns (0.178 ns at the fast corner) | `make targets`, slow corner |
 | scan | full scan, chains by location | 4 x 441 in the partition, 4 x 1764 through the partitions, 968 and 468 at the top; every chain shifts on the final netlists | `make scan-shift-final` |
 | reset | no control output unknown after reset | passes | `make xcheck` |
-| coverage and mutants | 90% of lines and branches | partition 100% and 100%, 26 of 30 mutants; top 99.3% and 99.2%, 29 of 30 | `make check` on commit a1d218a |
+| coverage and mutants | 90% of lines and branches | partition 100% and 100%, 26 of 30 mutants; top 99.3% and 99.2%, 29 of 30 | `make check` |
 | cells | about 15,000 partition, 10,000 top | 13,021 in the partition, 8,977 at the top (fill excluded) | sign-off |
 
 ## Closed and open
 
 Closed:
 
+- Release 1.0 from a clean clone (`runs/release_1_0.rst`): `make check`
+  passes, `make signoff` gives SIGNOFF PASS on both levels with the release
+  bars and passes every own check but the utilization target, and
+  `make views` writes the 22 views with their manifest.
 - Sign-off of both levels, as above. The top's DRC finished once the rows
   were filled with the kit's wide filler cells, which cut the flattened
   layout's filler count to a third.
@@ -94,11 +102,6 @@ Open:
 - The bus band is 360 um, twice the plan's 180 um (`runs/lookup_trial_place.rst`).
 - Mutant survivors that no port can show: 4 of the partition's 30, and at
   the top one of 30 and one of the 20 control mutants (`runs/bench_rtl.rst`).
-- Release 1.0 from a clean checkout (`make check`, `make signoff`,
-  `make views` and `make release-signoff`) has not been run. `make signoff`
-  ran whole on commit dd25c95 in 116 minutes: SIGNOFF PASS on both levels,
-  and every own check passes but the utilization target, on which the
-  target fails as it must (`runs/signoff_fill.rst`).
 
 ## Building, testing and sign-off
 
@@ -124,9 +127,11 @@ is needed for the checks below.
   flat timing per instance at both corners (`doc/flat_timing.rst`), and the
   targets that the tool does not measure (`make targets`: utilization,
   channels, aspect, clock insertion and skew, TopMetal2 spacing, antennas on
-  the assembled top GDS, clock-path slew). It takes hours.
-  `SIGNOFF_JOBS` sets the tool's jobs and `SIGNOFF_ARGS=--record` writes its
-  figures to `runs/signoff.csv`.
+  the assembled top GDS, clock-path slew). It takes hours (3 hours
+  50 minutes in release 1.0).
+  `SIGNOFF_JOBS` sets the tool's jobs, `SIGNOFF_ARGS=--record` writes its
+  figures to `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the
+  release bars, as release 1.0 did.
 - `make release-signoff` runs the sign-off tool with its release bars
   (`--release`) on both levels of the build that `make signoff` judged.
 - `make views` writes the hand-off views of both levels into `build/views/`
