@@ -1,48 +1,48 @@
 set block [ord::get_db_block]
 
 # BUS PORT BUFFERS
-# The bus pins sit on the west and east edges over A and B, where no cell can stand. Left to the placer, their
-# port buffers land in the middle channel and pull the bus across the macros where no vertical layer is free.
-# Each bus port gets its buffer here instead, fixed at the bus column's edge level with its pin. The net between
-# pin and buffer is left untouched, so that neither the port buffering nor repair puts a cell over a macro.
+# The west bus pins run over C, where no cell can stand. Left to the placer, their port buffers land far from the
+# band and pull the bus across the macro where no vertical layer is free. Each bus port gets its buffer here
+# instead, fixed level with its pin: an input's at the west end of its row beside C, an output's at the east end
+# of its row at the partition's edge. The net between pin and buffer is left untouched, so that neither the port
+# buffering nor repair puts a cell over a macro.
 set buffer_cell sg13g2_buf_2
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set sram_a [$block findInst u_sram_a.u_macro]
-set sram_b [$block findInst u_sram_b.u_macro]
+set sram_c [$block findInst u_sram_c.u_macro]
 
-# The column is where the rows between A and B start and end, inside the macros' halos.
-set column_west Inf
-set column_east -Inf
-set column_rows {}
+# The band's rows start beside C and end at the east edge.
+set band_west Inf
+set band_east -Inf
+set band_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box xMin] >= [[$sram_a getBBox] xMax] && [$box xMax] <= [[$sram_b getBBox] xMin]} {
-    set column_west [expr {min($column_west, [$box xMin])}]
-    set column_east [expr {max($column_east, [$box xMax])}]
-    dict set column_rows [$box yMin] [$row getOrient]
+  if {[$box xMin] >= [[$sram_c getBBox] xMax] && [$box yMax] <= [[$sram_c getBBox] yMax]} {
+    set band_west [expr {min($band_west, [$box xMin])}]
+    set band_east [expr {max($band_east, [$box xMax])}]
+    dict set band_rows [$box yMin] [$row getOrient]
   }
 }
-if {![dict size $column_rows]} {
-  utl::error FLW 942 "Bus port buffers: no rows between A and B."
+if {![dict size $band_rows]} {
+  utl::error FLW 942 "Bus port buffers: no rows east of C."
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set row_origin [[$block getCoreArea] yMin]
 
-# Each row takes its cells side by side, outwards from the column's edge.
+# Each row takes its cells side by side, inwards from the band's ends.
 set used [dict create]
 proc place_fixed {inst side y} {
-  upvar used used column_west column_west column_east column_east column_rows column_rows
+  upvar used used band_west band_west band_east band_east band_rows band_rows
   upvar row_height row_height row_origin row_origin
   set row [expr {$row_origin + (($y - $row_origin) / $row_height) * $row_height}]
   set offset [expr {[dict exists $used $side,$row] ? [dict get $used $side,$row] : 0}]
   set width [[$inst getMaster] getWidth]
   dict set used $side,$row [expr {$offset + $width}]
   if {$side eq "west"} {
-    set x [expr {$column_west + $offset}]
+    set x [expr {$band_west + $offset}]
   } else {
-    set x [expr {$column_east - $offset - $width}]
+    set x [expr {$band_east - $offset - $width}]
   }
-  $inst setOrient [dict get $column_rows $row]
+  $inst setOrient [dict get $band_rows $row]
   $inst setLocation $x $row
   $inst setPlacementStatus FIRM
 }
@@ -56,7 +56,7 @@ foreach bterm [$block getBTerms] {
   set y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
   set buffer [insert_buffer -buffer_cell $buffer_cell -net [$net getName] -buffer_name [string map {[ _ ] {}} $name]_buffer]
   set inst [$block findInst [get_full_name $buffer]]
-  # An input pin carries about 785 um of Metal5 into the buffer's gate, so it gets an antenna diode beside the
+  # An input pin carries about 790 um of Metal5 into the buffer's gate, so it gets an antenna diode beside the
   # buffer. Antenna repair would add one later but cannot, since the net is held.
   if {[$bterm getIoType] eq "INPUT"} {
     place_fixed $inst west $y
@@ -75,4 +75,5 @@ foreach bterm [$block getBTerms] {
 
 global_connect
 set_dont_touch $kept
-utl::info FLW 941 "Bus port buffers: $count fixed beside the bus column."
+utl::info FLW 941 "Bus port buffers: $count fixed at the ends of the band."
+source [file join [file dirname [info script]] sram_b_pins.tcl]

@@ -35,10 +35,11 @@ export ABC_CLOCK_PERIOD_IN_PS = 11428
 export ABC_AREA = 1
 
 # FLOORPLAN
-# The outline is fixed at RTL freeze. Macro, channel, band and pin positions are derived from it in floorplan.tcl.
+# The width is A's, B's upright and a column of 92.18 um for B's pins, the narrowest that global routing cleared.
+# Macro, channel, band and pin positions are derived from the outline in floorplan.tcl.
 # The core stops one Metal1 track (0.42 um) short of the north and south edges, so that the outer supply rails
 # and their vias stay inside the outline.
-LOOKUP_OUTLINE = 1670.40 1360.80
+LOOKUP_OUTLINE = 1503.36 1360.80
 export DIE_AREA = 0 0 $(LOOKUP_OUTLINE)
 export CORE_AREA = $(shell echo $(LOOKUP_OUTLINE) | awk '{ printf "0 0.42 %.2f %.2f", $$1, $$2 - 0.42 }')
 export MAKE_TRACKS = flow/common/tracks.tcl
@@ -48,6 +49,7 @@ export POST_FLOORPLAN_TCL = $(LOOKUP_DIR)/floorplan.tcl
 export TAPCELL_TCL = $(LOOKUP_DIR)/tapcell.tcl
 export PRE_PDN_TCL = $(LOOKUP_DIR)/scan_replace.tcl
 export PDN_TCL = $(LOOKUP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(LOOKUP_DIR)/grid_check.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
@@ -77,4 +79,7 @@ export PRE_DETAIL_ROUTE_TCL = $(LOOKUP_DIR)/detail_route.tcl
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # REPAIR
+# The third route ended on a clock-gate enable behind an sg13g2_nor3_1 at 1.63 ns of slew, within the cells'
+# limit of 2.5 ns but slow. Repair aims 60% below that limit, at 1.0 ns.
 export HOLD_SLACK_MARGIN = 0.05
+export SLEW_MARGIN = 60

@@ -8,7 +8,8 @@ export LOOKUP_VERILOG
 # INPUTS BY STAGE
 LOOKUP_SYNTH_INPUTS = $(LOOKUP_VERILOG) $(LOOKUP_CONFIG) flow/lookup/func.sdc flow/lookup/budgets.tcl flow/common/orfs.mk flow/lookup/lookup.mk
 LOOKUP_PLACE_INPUTS = $(LOOKUP_SYNTH_INPUTS) flow/common/tracks.tcl flow/common/scan_procs.tcl \
-  $(addprefix flow/lookup/,fastroute.tcl floorplan.tcl tapcell.tcl scan_replace.tcl pdn.tcl bus_ports.tcl scan_stitch.tcl detail_place.tcl)
+  $(addprefix flow/lookup/,fastroute.tcl floorplan.tcl tapcell.tcl scan_replace.tcl pdn.tcl grid_check.tcl bus_ports.tcl \
+  sram_b_pins.tcl scan_stitch.tcl detail_place.tcl)
 LOOKUP_CHECK_INPUTS = $(LOOKUP_PLACE_INPUTS) flow/lookup/route_layers.tcl flow/lookup/input_diodes.tcl flow/lookup/place_check.tcl
 LOOKUP_CTS_INPUTS = $(LOOKUP_PLACE_INPUTS) flow/lookup/cts.tcl
 LOOKUP_ROUTE_INPUTS = $(LOOKUP_CTS_INPUTS) flow/lookup/route_layers.tcl flow/lookup/input_diodes.tcl flow/lookup/post_global_route.tcl flow/lookup/detail_route.tcl
@@ -105,3 +106,10 @@ $(LOOKUP_FINAL_VIEWS_STAMP): | $(LOOKUP_ROUTE_STAMP)
 	  test -s $(LOOKUP_FINAL_VIEWS)/$$view || { echo "missing view $$view"; exit 1; }; \
 	done
 	touch $@
+
+# PIN ROUTE TRIAL
+# B's nets alone, detailed-routed on the clocked partition, to show that the column routes before a full route.
+.PHONY: pin-route-trial-lookup
+pin-route-trial-lookup: | $(LOOKUP_CTS_STAMP)
+	$(call LOOKUP_ORFS,run RUN_SCRIPT=flow/lookup/pin_route_trial.tcl RUN_LOG_NAME_STEM=4_pin_route_trial \
+	  LOOKUP_TRIAL_REPORT=$(abspath $(LOOKUP_WORK))/pin_route_trial.drc)

@@ -145,7 +145,8 @@ if {$overflow} {
 }
 
 # PICTURE
-file delete $::env(LOOKUP_IMAGE)
+set congestion_image [file rootname $::env(LOOKUP_IMAGE)]_congestion.png
+file delete $::env(LOOKUP_IMAGE) $congestion_image
 set picture [join [list \
   "gui::fit" \
   "gui::set_display_controls {Nets/*} visible false" \
@@ -155,10 +156,15 @@ set picture [join [list \
   "select -name u_bus_stage* -type Inst -highlight 0" \
   "select -name u_key_builder* -type Inst -highlight 1" \
   "select -name u_lookup_engine* -type Inst -highlight 2" \
-  "save_image -resolution 2.0 $::env(LOOKUP_IMAGE)"] "\n"]
+  "save_image -resolution 2.0 $::env(LOOKUP_IMAGE)" \
+  "gui::clear_highlights -1" \
+  "gui::set_display_controls {Heat Maps/Routing Congestion} visible true" \
+  "save_image -resolution 2.0 $congestion_image"] "\n"]
 gui::show $picture false
-if {![file exists $::env(LOOKUP_IMAGE)]} {
-  lappend failures "no picture written"
+foreach image [list $::env(LOOKUP_IMAGE) $congestion_image] {
+  if {![file exists $image]} {
+    lappend failures "no picture $image written"
+  }
 }
 
 # VERDICT

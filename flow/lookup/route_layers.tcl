@@ -5,7 +5,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-TopMetal1
 set_global_routing_layer_adjustment TopMetal1 1.0
 
 # Crowding Metal2 slows detailed routing most, so it gets the largest reserve. Metal5 keeps every track,
-# because the write bus fills a third of them in the band over A and B.
+# because the write bus fills a third of them in the band over C and the rows under B.
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
