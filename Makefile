@@ -30,7 +30,7 @@ check-function:
 	signoff run signoff/pcl_lookup.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CHECK_OUT)/lookup-function
 	signoff run signoff/pcl_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CHECK_OUT)/top-function
 
-# The floorplan check must also fail on a database with SRAM C turned and a header pin moved north.
+# The floorplan check must also fail on a database with SRAM B turned back to R0 and a header pin moved north.
 check-floorplan: check-place-lookup place-top
 	LEVEL=lookup ODB=$(LOOKUP_PLACED) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 	LEVEL=top ODB=$(TOP_PLACED) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl

@@ -1,10 +1,14 @@
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
-# Mirror SRAM C back to R0 and move one header pin to the north edge, two faults that the check must see.
-set sram_c [$block findInst u_sram_c.u_macro]
-$sram_c setPlacementStatus PLACED
-$sram_c setOrient R0
+# Turn SRAM B back to R0, flush at the north-east, so that its pins face south and it reaches over A, and move one
+# header pin to the north edge. The check must see both faults.
+set sram_b [$block findInst u_sram_b.u_macro]
+set master [$sram_b getMaster]
+set core [$block getCoreArea]
+$sram_b setPlacementStatus PLACED
+$sram_b setOrient R0
+$sram_b setLocation [expr {[$core xMax] - [$master getWidth]}] [expr {[$core yMax] - [$master getHeight]}]
 set bterm [$block findBTerm hdr_valid]
 foreach bpin [$bterm getBPins] {
   foreach box [$bpin getBoxes] {

@@ -45,18 +45,14 @@ if {[file exists signoff/pending]} {
   close $handle
 }
 
-# CELLS AND MACROS
+# OUTLINE AND CELLS
 set die [$block getDieArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set core [$block getCoreArea]
-set macros {}
 set cells {}
 foreach inst [$block getInsts] {
-  set type [[$inst getMaster] getType]
-  if {$type eq "BLOCK"} {
-    lappend macros $inst
-  } elseif {[string match CORE* $type] && ![[$inst getMaster] isFiller]} {
+  if {[string match CORE* [[$inst getMaster] getType]] && ![[$inst getMaster] isFiller]} {
     lappend cells $inst
   }
 }
@@ -74,17 +70,27 @@ proc find_macro {name} {
   return $inst
 }
 
-# Standard cells inside a keep-out around the named macros, given as {name dx dy}.
+# A keep-out is given as {name dx dy}, or as {name west south east north} where its sides differ.
+proc keepout_box {keepout} {
+  lassign $keepout name west south east north
+  if {$east eq ""} {
+    set east $west
+    set north $south
+  }
+  lassign [box_um [find_macro $name]] x0 y0 x1 y1
+  return [list [expr {$x0 - $west}] [expr {$y0 - $south}] [expr {$x1 + $east}] [expr {$y1 + $north}]]
+}
+
+# Standard cells inside the keep-outs
 proc keepout_violations {keepouts} {
   global cells
   set bad 0
   foreach keepout $keepouts {
-    lassign $keepout name dx dy
-    lassign [box_um [find_macro $name]] x0 y0 x1 y1
-    set x0 [expr {$x0 - $dx + 0.01}]
-    set y0 [expr {$y0 - $dy + 0.01}]
-    set x1 [expr {$x1 + $dx - 0.01}]
-    set y1 [expr {$y1 + $dy - 0.01}]
+    lassign [keepout_box $keepout] x0 y0 x1 y1
+    set x0 [expr {$x0 + 0.01}]
+    set y0 [expr {$y0 + 0.01}]
+    set x1 [expr {$x1 - 0.01}]
+    set y1 [expr {$y1 - 0.01}]
     foreach inst $cells {
       lassign [box_um $inst] cx0 cy0 cx1 cy1
       if {$cx0 < $x1 && $cx1 > $x0 && $cy0 < $y1 && $cy1 > $y0} {
@@ -225,23 +231,33 @@ if {$level eq "lookup"} {
   set sram_b [find_macro u_sram_b.u_macro]
   set sram_c [find_macro u_sram_c.u_macro]
 
+  # keep-outs where the rows are cut: 5 um beside each SRAM, 20 um above and below it, and 20 um on B's west pin edge
+  set keepouts [list {u_sram_a.u_macro 5 20} {u_sram_b.u_macro 20 20 5 20} {u_sram_c.u_macro 5 20}]
+
   # utilization: standard cells over the core less the macros and their keep-outs
   set cell_area 0.0
   foreach inst $cells {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
-  set free_area [expr {[um [$core dx]] * [um [$core dy]]}]
-  foreach inst $macros {
-    lassign [box_um $inst] x0 y0 x1 y1
-    set free_area [expr {$free_area - ($x1 - $x0 + 10.0) * ($y1 - $y0 + 40.0)}]
+  set core_x0 [um [$core xMin]]
+  set core_y0 [um [$core yMin]]
+  set core_x1 [um [$core xMax]]
+  set core_y1 [um [$core yMax]]
+  set free_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+  foreach keepout $keepouts {
+    lassign [keepout_box $keepout] x0 y0 x1 y1
+    set x0 [expr {max($x0, $core_x0)}]
+    set y0 [expr {max($y0, $core_y0)}]
+    set x1 [expr {min($x1, $core_x1)}]
+    set y1 [expr {min($y1, $core_y1)}]
+    set free_area [expr {$free_area - max(0.0, $x1 - $x0) * max(0.0, $y1 - $y0)}]
   }
   set utilization [expr {100.0 * $cell_area / $free_area}]
   item lookup_utilization [expr {$utilization >= 45.0 && $utilization <= 55.0}] \
     [format "%.1f%% of %.3f mm2 (target 50%%, held to 45 to 55)" $utilization [expr {$free_area / 1e6}]]
 
-  # keep-outs: 5 um beside each SRAM and 20 um above and below it, where the rows are cut
-  set bad [keepout_violations [list {u_sram_a.u_macro 5 20} {u_sram_b.u_macro 5 20} {u_sram_c.u_macro 5 20}]]
+  set bad [keepout_violations $keepouts]
   item lookup_keepout [expr {$bad == 0}] "$bad standard cells inside the SRAM keep-outs"
 
   # macro orientation and arrangement
@@ -251,12 +267,13 @@ if {$level eq "lookup"} {
   set orients "[$sram_a getOrient] [$sram_b getOrient] [$sram_c getOrient]"
   set channel [expr {$ay0 - $cy1}]
   set column [expr {$bx0 - $ax1}]
-  set arranged [expr {$orients eq "R0 R0 MX" && $ax0 < 1.0 && $ay1 > $die_height - 5.0 && $bx1 > $die_width - 1.0 \
-    && $by1 > $die_height - 5.0 && $cx0 < 1.0 && $cy0 < 5.0 && $channel >= 90.0 && $channel <= 120.0 && $column >= 90.0}]
-  item lookup_macros $arranged [format "A, B, C %s; middle channel %.1f um (90 to 120); bus column %.1f um (at least 90)" \
+  set arranged [expr {$orients eq "R0 R270 MX" && $ax0 < 1.0 && $ay1 > $die_height - 5.0 && $bx1 > $die_width - 1.0 \
+    && $by1 > $die_height - 5.0 && $cx0 < 1.0 && $cy0 < 5.0 && $channel >= 90.0 && $channel <= 120.0 && $column >= 40.0}]
+  item lookup_macros $arranged [format \
+    "A, B, C %s; middle channel %.1f um (90 to 120); column for B's pins %.1f um (at least 40)" \
     $orients $channel $column]
 
-  # pin sides: the bus on Metal5 at the west and east edges beside A and B, every other pin south and east of C
+  # pin sides: the bus on Metal5 in at the west over C and out at the east below B, the rest south and east of C
   set misplaced {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -265,9 +282,9 @@ if {$level eq "lookup"} {
     }
     lassign [port_place $bterm] side layer x y
     if {[string match pbw_in_* $name]} {
-      set good [expr {$side eq "west" && $layer eq "Metal5" && $y > $ay0 && $y < $ay1}]
+      set good [expr {$side eq "west" && $layer eq "Metal5" && $y > $cy0 && $y < $cy1}]
     } elseif {[string match pbw_out_* $name]} {
-      set good [expr {$side eq "east" && $layer eq "Metal5" && $y > $by0 && $y < $by1}]
+      set good [expr {$side eq "east" && $layer eq "Metal5" && $y < $by0}]
     } else {
       set good [expr {$side eq "south" && $x > $cx1}]
     }

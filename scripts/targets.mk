@@ -59,7 +59,7 @@ targets:
 	scripts/targets/run.sh summary $(TARGETS_REPORT)
 
 # NEGATIVE RUNS
-# Each check runs once on an input with a planted fault and must fail on it: a partition with 20,000 extra flops,
+# Each check runs once on an input with a planted fault and must fail on it: a partition with 10,000 extra flops,
 # a top with u_lookup3 moved 60 um east and a taller die, zero clock bars, two 6 um TopMetal2 lines 3 um apart
 # over 60 um, a gate joined to a Metal2 plate of 500 times its area, and a mode SDC with a clock-path slew limit
 # that the tree cannot meet or that cannot be read.

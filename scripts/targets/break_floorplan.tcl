@@ -3,9 +3,10 @@ set block [ord::get_db_block]
 set level $::env(LEVEL)
 
 if {$level eq "lookup"} {
-  # 20,000 unplaced flops add about 1 mm2 of cells, far above the utilization band.
+  # 10,000 unplaced flops add about 0.53 mm2 of cells, far above the utilization band. The negative target
+  # expects a figure from 100% to 199%, and twice as many flops would go past it on the 0.46 mm2 of free core.
   set master [[ord::get_db] findMaster sg13g2_dfrbp_1]
-  for {set index 0} {$index < 20000} {incr index} {
+  for {set index 0} {$index < 10000} {incr index} {
     odb::dbInst_create $block $master extra_flop_$index
   }
 } elseif {$level eq "top"} {

@@ -28,36 +28,41 @@ proc box_um {box} {
 if {$level eq "lookup"} {
   # UTILIZATION
   # Every standard cell counts, taps and antenna diodes too, but not the filler. The halos are the row cuts of
-  # the tap stage, 5 um beside each SRAM and 20 um above and below it, clipped to the core.
+  # the tap stage, clipped to the core. They are 5 um beside each SRAM and 20 um above and below it, and 20 um on
+  # the west pin edge of the upright B. Each halo is listed as west, south, east and north.
   set utilization_low 45.0
   set utilization_high 55.0
-  set halo_x 5.0
-  set halo_y 20.0
+  set halos {
+    u_sram_a.u_macro {5.0 20.0 5.0 20.0}
+    u_sram_b.u_macro {20.0 20.0 5.0 20.0}
+    u_sram_c.u_macro {5.0 20.0 5.0 20.0}
+  }
 
   set cell_area 0.0
   set cells 0
-  set srams {}
+  set srams 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
-      lappend srams $inst
+      incr srams
     } elseif {![$master isFiller]} {
       set cell_area [expr {$cell_area + [$master getWidth] / $dbu * [$master getHeight] / $dbu}]
       incr cells
     }
   }
-  if {[llength $srams] != 3} {
-    error "[llength $srams] macros in the partition instead of 3"
+  if {$srams != [dict size $halos]} {
+    error "$srams macros in the partition instead of [dict size $halos]"
   }
 
   lassign [box_um [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
   set free_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
-  foreach inst $srams {
-    lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-    set x0 [expr {max($x0 - $halo_x, $core_x0)}]
-    set y0 [expr {max($y0 - $halo_y, $core_y0)}]
-    set x1 [expr {min($x1 + $halo_x, $core_x1)}]
-    set y1 [expr {min($y1 + $halo_y, $core_y1)}]
+  dict for {name halo} $halos {
+    lassign $halo west south east north
+    lassign [box_um [[find_inst $name] getBBox]] x0 y0 x1 y1
+    set x0 [expr {max($x0 - $west, $core_x0)}]
+    set y0 [expr {max($y0 - $south, $core_y0)}]
+    set x1 [expr {min($x1 + $east, $core_x1)}]
+    set y1 [expr {min($y1 + $north, $core_y1)}]
     set free_area [expr {$free_area - max(0.0, $x1 - $x0) * max(0.0, $y1 - $y0)}]
   }
   if {$free_area <= 0.0} {
