@@ -50,8 +50,10 @@ export DONT_USE_CELLS
 export ABC_CLOCK_PERIOD_IN_PS = 11428
 
 # FLOORPLAN
-# The die is fixed at RTL freeze from the partition outline. floorplan.tcl derives every position from it.
-export DIE_AREA = 0 0 6970 2170
+# The die follows the partition outline: four partitions, three 30 um gaps, two 80 um bus strips and the edges
+# take 4 W + 288.4 um. The height stays at 2170 um. floorplan.tcl derives every position from it.
+TOP_LOOKUP_WIDTH := $(shell awk '/^LOOKUP_OUTLINE/ { print $$3 }' flow/lookup/config.mk)
+export DIE_AREA = 0 0 $(shell awk 'BEGIN { printf "%.2f", 4 * $(TOP_LOOKUP_WIDTH) + 288.4 }') 2170
 # The margins are whole sites (0.48 um) and whole rows (3.78 um), so the rows start on the track grid.
 export CORE_AREA = $(shell echo $(DIE_AREA) | awk '{ printf "%.2f %.2f %.2f %.2f", $$1 + 10.08, $$2 + 11.34, $$3 - 10.08, $$4 - 11.34 }')
 export MAKE_TRACKS = flow/common/tracks.tcl

@@ -10,7 +10,7 @@ TOP_LOOKUP_LEF = $(TOP_WORK)/pcl_lookup.lef
 export TOP_VERILOG TOP_LOOKUP_VIEWS TOP_LOOKUP_LEF
 
 # INPUTS BY STAGE
-TOP_SYNTH_INPUTS = $(TOP_VERILOG) $(TOP_CONFIG) flow/top/func.sdc flow/common/orfs.mk flow/top/top.mk flow/top/partition_abstract.py \
+TOP_SYNTH_INPUTS = $(TOP_VERILOG) $(TOP_CONFIG) $(LOOKUP_CONFIG) flow/top/func.sdc flow/common/orfs.mk flow/top/top.mk flow/top/partition_abstract.py \
   $(addprefix $(TOP_LOOKUP_VIEWS)/,pcl_lookup.lef pcl_lookup_slow.lib pcl_lookup_fast.lib pcl_lookup_typ.lib)
 TOP_PLACE_INPUTS = $(TOP_SYNTH_INPUTS) flow/common/tracks.tcl flow/common/scan_procs.tcl flow/lookup/scan_replace.tcl \
   $(addprefix flow/top/,fastroute.tcl floorplan.tcl tapcell.tcl pdn.tcl scan_stitch.tcl detail_place.tcl place_check.tcl \
