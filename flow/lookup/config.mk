@@ -83,3 +83,7 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # limit of 2.5 ns but slow. Repair aims 60% below that limit, at 1.0 ns.
 export HOLD_SLACK_MARGIN = 0.05
 export SLEW_MARGIN = 60
+# The header inputs reach the key builder's clock-gate enables with 7.0 ns of their 11.428 ns spent outside. On
+# the second upright route a hold buffer on hdr_first, placed with no setup margin, left that path 0.057 ns short
+# once extracted. Repair keeps 0.2 ns of setup slack, and hold repair inserts no buffer that takes it below that.
+export SETUP_SLACK_MARGIN = 0.2

@@ -65,6 +65,13 @@ foreach macro {a b c} {
 # never reaches the final constraints.
 set_clock_uncertainty -hold 0.5 [get_pins u_sram_*.u_macro/A_CLK]
 
+# HEADER HOLD MARGIN
+# The header inputs may arrive 0.2 ns before the registers' mean arrival, and their paths into the key builder are
+# an input buffer and two gates long. On the first upright route two of them missed hold by up to 0.064 ns at the
+# fast corner once extracted, where the repair at global route had left 0.05 ns. Their repair here and at global
+# route therefore takes them 0.15 ns earlier still, and post_global_route.tcl reads the constraints again.
+set_input_delay {*}[at_mean_arrival clk] -min [expr {$header_early - 0.15}] $header_inputs
+
 # REPAIR
 repair_timing_helper
 detailed_placement
