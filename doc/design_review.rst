@@ -7,7 +7,9 @@ through it: area and pins against the floorplan, budgets across the two
 levels and both corners, the clock and power plans, and the design's own
 hazards. Each row below is a fault that was shown with a failing case. The
 first review gave R1 to R11. A second review of the revised plan gave S1 to
-S6. Every fault was fixed in the design.
+S6. Every fault was fixed in the design. A review of the plan for the
+partition's second outline, with SRAM B upright, gave T1 to T5 (section
+Second outline).
 
 A ``test=NAME`` entry is a run of the top-level testbench. The other entries
 are flow checks.
@@ -153,3 +155,82 @@ are flow checks.
      - medium
      - ``res_tag`` carries the instance number in bits ``[9:8]``.
      - ``test=tags``
+
+Second outline
+==============
+
+The partition's second outline turns SRAM B by R270 and moves the write bus
+to a band in the south. Its plan was reviewed against the requirements, the
+built floorplan and grid scripts and the SRAM abstract.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The bus band over the rows meets the rails' via stacks. A 3.78 um row
+       holds nine Metal5 tracks, and every TopMetal1 strap drops a stack on
+       every rail, whose Metal5 pad blocks that track and both neighbours.
+       Bus pins drawn as long Metal5 shapes at 1.25 um steps land 96 bits on
+       blocked tracks, so either the stacks short to the bus or the rails in
+       the band go unfed. A band in the north is not possible, since upright
+       B's pins span from 582 um to the north edge.
+     - high
+     - The band lies in the south, over C and the rows under B. Long Metal5
+       pin shapes only over C. Over the rows each bit takes one of three
+       tracks a row that lie at least three tracks from either rail, and the
+       east pins are short.
+     - The grid check after the grid stage (every rail, and those in the
+       band, fed by at least one stack), and the partition's detailed
+       route and DRC.
+   * - T2
+     - B's short ``VDD!`` segments are missed by the grid. Upright, the 64
+       segments (2.81 x 38.8 um) lie in a strip 38.8 um wide along the pin
+       edge, with only 4 full ``VDD!`` lines in the middle. The core straps
+       need not cross the strip, and a check that counts connected pins still
+       passes.
+     - high
+     - B gets its own grid, Metal4 to TopMetal1 stacks where the straps cross
+       its lines, and the straps' offset puts a power strap inside the strip.
+     - The grid check's count of stacks on each Metal4 line of B (it failed
+       on the first grid, whose straps were one net off), and the IR-drop
+       check of sign-off.
+   * - T3
+     - B's pin edge got 5 um of clearance, because ``cut_rows`` takes its
+       halos by axis. The macro's Metal3 obstruction covers the pins, so all
+       352 leave west on Metal2, and 86 pin pairs are 0.51 um apart against
+       0.42 um Metal3 tracks. Registers, clock buffers, ties and hold buffers
+       can crowd the strip, and a per-pin access test passes while routing
+       fails.
+     - high
+     - Rows are cut back to 20 um from B's pin edge. B is turned R270, since
+       R90 puts the pins east, against the edge, and lowered 0.150 um to put
+       the most pin centres on Metal3 tracks.
+     - A detailed route of B's nets alone on the clocked partition at the
+       final column width (``make pin-route-trial-lookup``), then the full
+       route.
+   * - T4
+     - The target is missed by construction. Both upright rows of the first
+       comparison keep the bus stage in a column of 101.44 um beside B's
+       pins, which leaves no room for them (41.1% with a pin row).
+     - high
+     - The bus stage moves to the rows under B, and the column carries B's
+       pins alone. Its width is set at global route, and the floorplan check
+       asks for R0 R270 MX and a column of at least 40 um.
+     - ``make targets`` utilization on the routed partition, the floorplan
+       check and its negative case, and the run record of the upright
+       placement.
+   * - T5
+     - A second build beside the first could be assembled with the first
+       outline's abstract, since ``top.mk`` fixes the partition views' paths
+       and the sign-off files and checks default to the build folders.
+     - medium
+     - The new outline is built on main in the same folders, and release 1.0
+       stays buildable from its commit. The top's die width is derived from
+       the partition's outline in ``flow/top/config.mk``.
+     - The README and run records name the commit and run of each figure.

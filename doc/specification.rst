@@ -521,46 +521,88 @@ than add logic.
 Partition
 ---------
 
-SRAM A sits at the north-west and SRAM B at the north-east, both R0 with their
-pins facing south. SRAM C sits at the south-west, mirrored (MX), so its pins
-face those of A across a channel of about 100 um. The lookup engine sits in
-that channel between the three pin rows, and the output register of each macro
-is placed along its pins. The logic region lies under B and east of C, and the
-key builder is in its south-east corner next to the header pins.
+SRAM A sits at the north-west, R0 with its pins facing south, and SRAM C at
+the south-west, mirrored (MX), so that its pins face A's across a middle
+channel of about 100 um. SRAM B stands upright at the north-east, turned
+R270, so that its pin edge faces west into a column between the A and C
+stack and B. (R90 would put B's pins against the partition's east edge.)
+Open rows fill the area under B. The lookup engine sits in the middle channel
+and the column, between the three pin rows. The key builder and the write-bus
+stage sit in the rows under B, next to the header pins and the bus pins.
 
-The size follows from the macros (784.48 x 626.7 um each):
+The size follows from the macros (784.48 x 626.7 um flat, 626.7 x 784.48 um
+upright):
 
-- Width: 784.48 + 90 + 784.48 = 1659 um for A, the bus column and B, about
-  1.67 mm with edge clearance.
-- Height: 626.7 + 100 + 626.7 = 1353 um for A, the channel and C, about
-  1.36 mm.
-- Free area: 1.67 x 1.36 = 2.27 mm² less 3 x 0.492 mm² of macros leaves
-  0.80 mm², about 0.7 mm² after the macro halos.
-- Utilization is the standard-cell area over the core area less the SRAMs and
-  their halos, and must be 50% at RTL freeze. 0.7 mm² at 50% takes about
-  0.35 mm² of cells, or 15,000 cells at an average of 23 um².
+- Width: 784.48 um for A and C, the column, and 626.7 um for B. The column
+  is 92.18 um, so the partition is 1503.36 um wide.
+- Height: 626.7 + 99.84 + 626.7 um for A, the channel and C, with a row at
+  each edge, 1360.80 um as before.
+- B is flush with the core's north and east edges, so its south edge lies at
+  572.39 um. The rows under it end 20 um below that.
 
-The write bus runs west to east on Metal5 over A and B in a band of 360 um,
-centred on their height. The bus stage sits in the column of about 100 um
-between A and B, and its 289 flops fill about 96 rows of that column, so the
-band is as tall as the stage. Each bit then runs level from its west pin
-through its flop to its east pin. A band of 180 um, as first planned, left
-half of the bits to climb the column, and global routing overflowed into the
-macros (see the run record of the partition's trial placement). The Metal5
-straps over A and B keep out of the band.
+Utilization is the standard-cell area over the core less the SRAMs and their
+keep-outs, and must be 50% at RTL freeze. The keep-out is 20 um along each
+pin edge and 5 um along every other edge, so B gets 20 um on its west side
+and A and C 20 um above and below.
 
-All partition pins except the bus are on the south edge, east of C. The bus
-pins are on Metal5 on the west and east edges, inside the band. Each bus pin
-is a Metal5 shape that runs on its own track from the die edge across its
-SRAM to the bus column, so that no bit has to change track over a macro,
-where Metal5 is the only free layer.
+Column
+~~~~~~
+
+B's 352 signal pins are 0.26 um Metal2 squares under the macro's Metal3
+obstruction, at steps of 0.51 to 5.61 um along a 784 um edge. Every route
+leaves west on Metal2 before it climbs. The column carries B's pins, their
+read-data registers, B's clock buffers, its tie cells and hold buffers, and
+nothing of the write bus.
+
+- Rows are cut back to 20 um from B's pin edge (``cut_rows`` gives 5 um on
+  an upright macro's side, since it takes its halos by axis).
+- B is lowered by 0.150 um from the core's top, the offset within one Metal3
+  track that puts the most pin centres (58 of 352) within 0.03 um of a
+  track.
+- B's 64 read-data registers and its 209 tie cells are fixed in the column
+  at their pins' height. Left to the placer, they followed the logic under B.
+- The column was sized at global route. Between C's pin row and B's south
+  edge neither macro leaves a vertical layer free, so every route between
+  the rows under B and the middle channel passes this part of the column (the
+  neck). A soft blockage keeps cells out of the neck. At 68.18 um the neck
+  overflowed, and at 80.18 um one overflow was left. At 92.18 um global
+  routing finished clean (see the run record of the upright placement).
+
+Write bus
+~~~~~~~~~
+
+The write bus crosses the partition in a band in the south, over C on
+Metal5 and then through the rows under B. A band in the north is not
+possible, because B's pins span from 582 um to the north edge. Each bit runs
+level from its west pin through its flop to its east pin.
+
+- Over C, each bus input pin is a Metal5 shape from the die edge to C's east
+  edge, so that no bit has to find its track over the macro.
+- Over the rows, every rail carries via stacks from the TopMetal1 straps,
+  and their Metal5 pads block the rail's track and its neighbours. A row of
+  3.78 um holds nine Metal5 tracks, and each bit takes one of three tracks
+  that lie at least three tracks from either rail.
+- 288 bits at three a row take 96 rows, 362.88 um, from 98.28 to 461.16 um,
+  centred on the rows under B. The east pins are short Metal5 pins on the
+  same tracks.
+- The input port buffers and their antenna diodes are fixed at the west end
+  of the band's rows beside C, and the output port buffers at the east end.
+  The stage's 289 flops are placed in the rows between them.
+
+Pins
+~~~~
+
+Every partition pin except the bus is on the south edge east of C, in the
+groups of release 1.0 from west to east: the header stream, then clock,
+reset and test, then the frame and write controls, and the lookup result.
+Their pitch follows the width.
 
 Outline at RTL freeze
 ---------------------
 
-The routed partition holds 234,907 um² of standard cells (13,021 cells, fill
+The first outline held 234,907 um² of standard cells (13,021 cells, fill
 excluded, fourth route) in a free area of 728,782 um², which is 32.2%. At
-50% the same cells need about 470,000 um² of free area. We compared the
+50% the same cells need about 470,000 um² of free area, so we compared the
 macro arrangements that keep the four instances in a row, with the macros
 upright as well as flat. Turned by R90 or R270, a 2048x64 macro is 626.7 um
 wide and 784.48 um tall, with its pins on a long vertical edge, and that edge
@@ -568,65 +610,54 @@ must face a channel.
 
 The arrangements are:
 
-- built: A and B north, C south (R0, R0, MX).
+- first outline: A and B north, C south (R0, R0, MX), the bus over A and B.
 - flat row, flat column: A, B and C side by side or stacked, all R0.
 - B upright: A and C west as built, B turned upright in the east with its pins
-  facing west into the bus column. In the row marked column, the column
-  holds the bus stage only. In the row marked pin row, it is 40 um wider for
-  B's pin row and output registers.
+  facing west into the column. In the rows marked bus column, the column
+  holds the bus stage, and in the row marked pin row it is 40 um wider for B's
+  pin row and output registers. In the row marked south band, the bus runs
+  in the south and the column holds B's pin cells only.
 - A, B upright: A and B upright in the north, their pins facing each other
   across the bus column and a pin channel, C south (MX).
 - A over C: A and C upright, stacked in the west, B upright in the east.
 - upright row: A, B and C upright side by side, the logic east of them.
 
 The table counts free area as the utilization check does, the core less each
-macro with 5 um beside it and 20 um above and below. The core is one row
-(3.78 um) short of the partition's north and south edges, as built, and every
-macro is flush with the core's edges. A pin row faces a channel of 100 um, as
-in the middle channel, and the bus stage takes a column of 101.44 um. The top
+macro with its keep-out. The core is one row (3.78 um) short of the
+partition's north and south edges, and every macro is flush with the core's
+edges. A pin row faces a channel of 100 um, as in the middle channel. The top
 keeps its spine, strips and gaps, so it is 4 W + 288.4 um wide and H + 809.2
 um tall for a partition of W x H.
 
-=====================  ==================  ==========  ===========  ============  ======
-arrangement            partition (um)      free (mm²)  utilization  top die (mm)  aspect
-=====================  ==================  ==========  ===========  ============  ======
-built                  1670.40 x 1360.80   0.729       32.2%        6.97 x 2.17   3.21
-flat row               2608 x 778          0.471       49.9%        10.72 x 1.59  6.75
-flat column            934 x 2188          0.473       49.7%        4.02 x 3.00   1.34
-B upright, column      1512.62 x 1360.80   0.518       45.4%        6.34 x 2.17   2.92
-B upright, pin row     1552.62 x 1360.80   0.572       41.1%        6.50 x 2.17   2.99
-A, B upright           1454.84 x 1518.74   0.672       35.0%        6.11 x 2.33   2.62
-A over C               1454.84 x 1616.52   0.816       28.8%        6.11 x 2.43   2.52
-upright row            2502 x 792          0.468       50.2%        10.29 x 1.60  6.43
-=====================  ==================  ==========  ===========  ============  ======
+===========================  ==================  ==========  ===========  ============  ======
+arrangement                  partition (um)      free (mm²)  utilization  top die (mm)  aspect
+===========================  ==================  ==========  ===========  ============  ======
+first outline                1670.40 x 1360.80   0.729       32.2%        6.97 x 2.17   3.21
+flat row                     2608 x 778          0.471       49.9%        10.72 x 1.59  6.75
+flat column                  934 x 2188          0.473       49.7%        4.02 x 3.00   1.34
+B upright, bus column        1512.62 x 1360.80   0.518       45.4%        6.34 x 2.17   2.92
+B upright, pin row           1552.62 x 1360.80   0.572       41.1%        6.50 x 2.17   2.99
+B upright, south band        1503.36 x 1360.80   0.493       47.7%        6.30 x 2.17   2.90
+A, B upright                 1454.84 x 1518.74   0.672       35.0%        6.11 x 2.33   2.62
+A over C                     1454.84 x 1616.52   0.816       28.8%        6.11 x 2.43   2.52
+upright row                  2502 x 792          0.468       50.2%        10.29 x 1.60  6.43
+===========================  ==================  ==========  ===========  ============  ======
 
-The flat row and column and the upright row are sized for 50%. They reach it
-only by breaking the top's aspect of about 3 to 1.
+The utilization column counts the first outline's routed cell area for every
+row. The flat row and column and the upright row reach 50% only by breaking
+the top's aspect of about 3 to 1. B upright with the bus in a column reaches
+the band of 45% to 55% only with no room for B's pins. With the bus in a
+south band, the column carries B's pins alone, and the arrangement keeps the
+top near 3 to 1. It is the one built.
 
-One arrangement keeps the aspect near 3 to 1 and comes closer to 50%, B
-upright. We do not adopt it, for three reasons:
+The outline is therefore:
 
-- It reaches the band of 45% to 55% that the utilization check accepts only
-  with no room for B's pins. The bus stage already fills its column (289
-  flops in about 96 rows of four), and with 40 um more for B's pin row and
-  output registers the partition comes to 41.1%.
-- The macro's supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) are Metal4
-  lines along its height. Upright they run east to west, parallel to the
-  partition's Metal5 straps, so nothing crosses them. The grid over B would
-  need TopMetal1 straps with via stacks down to Metal4, through the Metal5
-  band that the write bus uses across B.
-- The outline is frozen at RTL freeze, and both levels' limits now hold it as
-  a goal. Turning B means a new partition floorplan and a narrower top, and
-  both levels closed again.
+- ``pcl_lookup``: 1503.36 x 1360.80 um, 2.046 mm².
+- ``pcl_top``: 6301.84 x 2170 um, 13.675 mm², aspect 2.90 to 1.
 
-The outline therefore stays as planned:
-
-- ``pcl_lookup``: 1670.40 x 1360.80 um, 2.273 mm².
-- ``pcl_top``: 6970 x 2170 um, 15.125 mm², aspect 3.21 to 1.
-
-The utilization of 50% is not met, because the logic is smaller than the
-15,000 cells that the outline was planned for. The miss is listed with its
-figure in ``signoff/pending``.
+Both are under the die-area goals that the limits hold from the first
+outline (2.273 mm² and 15.125 mm²). The routed utilization is in the run
+record of the partition's upright route.
 
 Top
 ---
@@ -648,11 +679,13 @@ The die size follows:
   628 um. About 70 um above it, for the routes along the partitions' pin
   rows, and 70 um below it, for the die's own pin row, give a spine of about
   770 um.
-- Width: 4 x 1.67 mm + 3 x 30 um + 2 x 80 um = 6.93 mm, about 6.97 mm with
-  20 um at each die edge.
-- Height: 1.36 + 0.77 mm, about 2.17 mm with the same edge.
-- Aspect ratio 6.97 / 2.17 = 3.2, against the required ratio of about 3. The
+- Width: 4 x 1503.36 um + 3 x 30 um + 2 x 80 um, with the edges 4 W + 288.4
+  um, 6301.84 um.
+- Height: 1.36 + 0.77 mm, about 2.17 mm with 20 um at each die edge.
+- Aspect ratio 6.30 / 2.17 = 2.90, against the required ratio of about 3. The
   30 um gaps are within the 40 um limit on channels between instances.
+- The strips and the die's bus pins follow the partitions' bus band, which
+  now lies 98 to 461 um above the partitions' south edge.
 
 Power and routing layers
 ------------------------
@@ -666,8 +699,24 @@ top          up to TopMetal1   TopMetal1 and TopMetal2       1.0%
 ===========  ================  ============================  =========
 
 The static drops of the two levels add, so the 3% budget is split as shown.
-Over the SRAMs the partition's Metal5 straps cross the macros' Metal4
-``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. The top's TopMetal2 straps join each
+Over A and C the partition's Metal5 straps cross the macros' upright Metal4
+``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins, and they keep out of the bus band
+over C.
+
+B's Metal4 lines run east to west, parallel to Metal5, so B has a grid of its
+own. The TopMetal1 straps (2.2 um, 75.6 um pitch, power and ground 37.8 um
+apart) cross B's lines, and each crossing of a line of the strap's net gets a
+stack down to Metal4. Two things fix the straps' offset:
+
+- B's 64 short ``VDD!`` segments (2.81 x 38.8 um) lie in a strip 38.8 um wide
+  along its pin edge, and only 4 full ``VDD!`` lines run through the macro.
+  A power strap must lie inside that strip.
+- The rows of the column beside A are cut off from every other row, so a
+  power and a ground strap must both cross them.
+
+The grid check after the grid stage counts the stacks on each Metal4 line of
+B (68 ``VSS!``, 64 ``VDDARRAY!``, 68 ``VDD!``) and on each rail, and fails
+on a line or a rail without one. The top's TopMetal2 straps join each
 partition's TopMetal1 pins. TopMetal2 lines wider than 5 um keep 5 um of
 spacing where they run side by side for more than 50 um (the kit's rule
 TM2.bR), in straps and rings alike.

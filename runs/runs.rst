@@ -19,7 +19,10 @@ sign-off's figures after the ECO, with the DRC column counted without the
 kit's extra rules, and the trials of the fifth route and the first build of
 the sixth give flat timing (``make flat-timing``) after their ECO. The
 wide-fill build of the sixth route (commit 1acfe41) and the release build
-(commit 884bcf2, from a clean clone) count the extra rules too.
+(commit 884bcf2, from a clean clone) count the extra rules too. The upright
+rows are the partition's second outline (SRAM B turned R270): its trial
+placements give the placement check's figures and the global router's
+overflow, and its routes give sign-off's timing.
 
 ===================  ==========  =========  ========  ========  =======  ========  =======  ============================
 run                  level       stage      WNS (ns)  TNS (ns)  hold     overflow  DRC      standard-cell area
@@ -51,6 +54,15 @@ lookup wide fill     pcl_lookup  6_final    +0.358    0         +0.023   0      
 top wide fill        pcl_top     ECO        +0.871    0         +0.077   0         0        186,470 um² (sign-off)
 lookup release 1.0   pcl_lookup  6_final    +0.358    0         +0.023   0         0        234,907 um² (sign-off)
 top release 1.0      pcl_top     ECO        +0.871    0         +0.077   0         0        186,470 um² (sign-off)
+upright trial 1      pcl_lookup  3_place    +0.493    0         not run  515       not run  191,312 um², 42.1% of rows
+upright trial 2      pcl_lookup  3_place    +0.980    0         not run  383       not run  191,160 um², 39.3% of rows
+upright trial 3      pcl_lookup  3_place    +0.305    0         not run  5         not run  192,778 um², 39.6% of rows
+upright trial 4      pcl_lookup  3_place    +0.442    0         not run  0         not run  192,903 um², 39.6% of rows
+upright trial A      pcl_lookup  3_place    -0.088    -0.615    not run  1         not run  193,107 um², 41.0% of rows
+upright pin trial    pcl_lookup  DRT, B     n/a       n/a       n/a      0         0        n/a
+upright route 1      pcl_lookup  6_final    +0.114    0         -0.064   0         not run  n/a
+upright route 2      pcl_lookup  6_final    -0.057    -0.057    met       0         not run  n/a
+upright route 3      pcl_lookup  6_final    +0.158    0         +0.019   0         0        242,880 um² (sign-off)
 ===================  ==========  =========  ========  ========  =======  ========  =======  ============================
 
 Records: ``trial_synthesis.rst``, ``lookup_trial_place.rst``,
@@ -60,7 +72,8 @@ Records: ``trial_synthesis.rst``, ``lookup_trial_place.rst``,
 ``top_fourth_route.rst``, ``top_fifth_route.rst``, ``top_sixth_route.rst`` (also the
 partition's fourth route), ``signoff_lookup.rst``, ``signoff_top_second.rst``,
 ``signoff_top.rst``, ``signoff_top_eco.rst``, ``signoff_top_fourth.rst``, ``signoff_top_fifth.rst``,
-``signoff_sixth.rst``, ``signoff_fill.rst``, ``release_1_0.rst`` and ``bench_rtl.rst`` (the testbench's first run on the RTL). Pictures:
+``signoff_sixth.rst``, ``signoff_fill.rst``, ``release_1_0.rst``, ``bench_rtl.rst`` (the testbench's first run on the RTL),
+``lookup_upright_place.rst`` and ``lookup_upright_route.rst``. Pictures:
 ``pcl_lookup_place.png``, ``pcl_top_place.png``, ``pcl_lookup_route.png`` (fourth
 route), ``pcl_top_route.png``, ``pcl_top_fourth_route.png``, ``pcl_top_fifth_route.png``
 and ``pcl_top_sixth_route.png``.
