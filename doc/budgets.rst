@@ -437,3 +437,38 @@ reset in        6.2             2.666         n/a            1.165         n/a
 The smallest margins are now ``u_lookup1``'s test inputs at the fast corner
 (0.023 ns) and the test inputs' used delay at the slow corner (0.170 ns under
 7.2 ns).
+
+Second outline
+==============
+
+The partition's second outline (SRAM B upright, the write bus in a south
+band, 1503.36 x 1360.80 um) keeps the revised constraint set unchanged, in
+``flow/lookup/budgets.tcl`` and the port budgets of the partition's sign-off
+configuration. The top is 6301.84 um wide, so every route from the shared
+tables to the outer instances is about 0.3 mm shorter. ``make flat-timing``
+on the build of commit 239d34d (the partition's third upright route and the
+top after its ECO, with the parasitics of ``make views``) meets every budget
+on every instance at both corners. Setup is +0.967 ns and hold +0.163 ns at
+the slow corner, and setup +2.690 ns and hold +0.007 ns at the fast corner.
+Worst of the four instances:
+
+==============  ==============  ============  =============  ============  =============
+group           budget, early   used, slow    early, slow    used, fast    early, fast
+==============  ==============  ============  =============  ============  =============
+header in       7.0, -0.2       5.892         -0.009         5.103         -0.035
+header out      5.0, 0          4.760         0.202          4.673         0.089
+control in      6.2, 0          5.629         0.301          2.306         0.113
+result out      6.4, -0.5       4.043         0.175          1.490         0.041
+bus in          5.6, -0.2       1.408         -0.071         0.492         -0.056
+bus out         5.6, 0          2.335         0.096          0.803         0.108
+test in         7.2, 0          7.113         0.582          5.729         0.188
+scan in         6.6, 0          5.711         0.442          5.025         0.086
+scan out        5.9, 0          4.468         0.286          4.571         0.195
+reset in        6.2             3.135         n/a            1.144         n/a
+==============  ==============  ============  =============  ============  =============
+
+The smallest margin is the test inputs' used delay at the slow corner, 0.087
+ns under 7.2 ns. The fast corner's hold of +0.007 ns lies inside
+``u_lookup1``, from ``u_key_builder.g_group[5].bytes_q[62]`` to
+``u_key_builder.hdr_ready``, where the partition alone keeps +0.025 ns. The
+per-instance tables are in the flat timing notes.

@@ -1,6 +1,6 @@
 .. Written by scripts/flat_timing/instance_tables.py from the reports of make flat-timing. Do not edit.
 
-The tables below come from make flat-timing in the release run of commit 884bcf2, from a clean clone (partition fourth route, top sixth route after its ECO, parasitics from make views). The verdict lines of the two corners were::
+The tables below come from make flat-timing on the second outline's build of commit 239d34d. The verdict lines of the two corners were::
 
     flat-timing slow: PASS, 15 checks, 0 failed
     flat-timing fast: PASS, 15 checks, 0 failed
@@ -13,16 +13,16 @@ All figures are in ns. ``least`` is the group's early bound and ``early`` its sm
    =======  ===  ======  =====  =========  ==========  ==========  =========  =========  ==========  ==========  =========  ======
    group    dir  budget  least  slow used  slow early  slow setup  slow hold  fast used  fast early  fast setup  fast hold  status
    =======  ===  ======  =====  =========  ==========  ==========  =========  =========  ==========  ==========  =========  ======
-   header   in   7.000   -0.2   5.892      0.319       1.361       1.037      5.079      0.082       4.432       0.313      PASS
-   header   out  5.000   0.0    4.673      0.443       5.369       0.856      4.591      0.183       6.085       0.274      PASS
-   control  in   6.200   0.0    5.44       0.954       4.517       1.804      2.152      0.353       8.402       0.723      PASS
-   result   out  6.400   -0.5   4.217      0.903       4.365       1.829      1.593      0.267       8.508       0.637      PASS
-   bus      in   5.600   -0.2   0.967      0.198       8.374       0.995      0.363      0.042       9.956       0.344      PASS
-   bus      out  5.600   0.0    1.808      0.594       8.444       0.725      0.762      0.241       10.007      0.237      PASS
-   test     in   7.200   0.0    6.266      0.79        1.159       1.77       5.342      0.289       4.418       0.599      PASS
-   scan     in   6.600   0.0    5.689      0.34        3.708       0.935      4.993      0.088       5.436       0.22       PASS
-   scan     out  5.900   0.0    2.017      0.462       6.997       1.438      0.844      0.148       9.526       0.451      PASS
-   reset    in   6.200   -      2.552      1.336       7.591       2.037      1.165      0.507       9.511       0.874      PASS
+   header   in   7.000   -0.2   5.892      0.422       1.44        1.288      5.103      0.14        4.445       0.396      PASS
+   header   out  5.000   0.0    4.466      0.202       5.249       0.929      4.516      0.089       6.036       0.307      PASS
+   control  in   6.200   0.0    5.629      0.86        4.17        1.202      2.306      0.295       8.232       0.376      PASS
+   result   out  6.400   -0.5   3.061      0.591       5.509       2.413      1.139      0.165       8.926       0.855      PASS
+   bus      in   5.600   -0.2   1.121      0.439       7.776       1.594      0.459      0.156       9.815       0.555      PASS
+   bus      out  5.600   0.0    1.94       0.783       8.278       0.971      0.702      0.267       10.024      0.3        PASS
+   test     in   7.200   0.0    6.966      0.933       0.474       1.859      5.6        0.309       4.134       0.712      PASS
+   scan     in   6.600   0.0    5.711      0.442       3.781       1.0        5.025      0.144       5.422       0.291      PASS
+   scan     out  5.900   0.0    1.7        0.854       7.254       1.882      0.733      0.398       9.658       0.612      PASS
+   reset    in   6.200   -      2.913      2.033       7.461       2.2        1.131      0.74        9.661       0.78       PASS
    =======  ===  ======  =====  =========  ==========  ==========  =========  =========  ==========  ==========  =========  ======
 
 .. table:: ``u_lookup1``
@@ -30,16 +30,16 @@ All figures are in ns. ``least`` is the group's early bound and ``early`` its sm
    =======  ===  ======  =====  =========  ==========  ==========  =========  =========  ==========  ==========  =========  ======
    group    dir  budget  least  slow used  slow early  slow setup  slow hold  fast used  fast early  fast setup  fast hold  status
    =======  ===  ======  =====  =========  ==========  ==========  =========  =========  ==========  ==========  =========  ======
-   header   in   7.000   -0.2   5.795      0.149       1.561       0.934      5.03       0.008       4.516       0.256      PASS
-   header   out  5.000   0.0    4.661      0.474       5.344       0.902      4.604      0.212       6.059       0.307      PASS
-   control  in   6.200   0.0    5.586      0.519       4.438       0.878      2.132      0.195       8.531       0.298      PASS
-   result   out  6.400   -0.5   2.897      0.06        5.875       1.459      1.113      -0.004      9.038       0.482      PASS
-   bus      in   5.600   -0.2   1.031      -0.028      8.444       0.725      0.385      -0.041      10.007      0.237      PASS
-   bus      out  5.600   0.0    1.555      0.739       8.689       0.857      0.661      0.325       10.104      0.316      PASS
-   test     in   7.200   0.0    5.653      0.161       1.962       0.908      5.015      0.023       4.783       0.264      PASS
-   scan     in   6.600   0.0    2.128      0.796       6.997       1.438      0.82       0.192       9.526       0.451      PASS
-   scan     out  5.900   0.0    1.557      0.642       7.554       1.631      0.67       0.252       9.725       0.552      PASS
-   reset    in   6.200   -      2.048      1.162       8.177       1.486      0.862      0.432       9.858       0.559      PASS
+   header   in   7.000   -0.2   5.705      0.153       1.701       1.058      5.001      0.015       4.593       0.283      PASS
+   header   out  5.000   0.0    4.748      0.484       4.949       1.201      4.644      0.217       5.899       0.431      PASS
+   control  in   6.200   0.0    5.151      0.502       4.755       0.76       2.027      0.169       8.586       0.21       PASS
+   result   out  6.400   -0.5   2.801      0.175       5.736       1.629      1.018      0.041       9.03        0.594      PASS
+   bus      in   5.600   -0.2   0.868      -0.071      8.278       0.971      0.328      -0.056      10.024      0.3        PASS
+   bus      out  5.600   0.0    1.915      1.043       8.289       1.217      0.714      0.411       10.006      0.437      PASS
+   test     in   7.200   0.0    6.454      0.582       1.071       1.202      5.305      0.188       4.471       0.414      PASS
+   scan     in   6.600   0.0    2.306      0.581       7.254       1.882      0.852      0.086       9.658       0.612      PASS
+   scan     out  5.900   0.0    1.57       0.77        7.712       1.845      0.689      0.308       9.798       0.639      PASS
+   reset    in   6.200   -      2.661      1.817       7.675       1.913      0.983      0.634       9.809       0.606      PASS
    =======  ===  ======  =====  =========  ==========  ==========  =========  =========  ==========  ==========  =========  ======
 
 .. table:: ``u_lookup2``
@@ -47,16 +47,16 @@ All figures are in ns. ``least`` is the group's early bound and ``early`` its sm
    =======  ===  ======  =====  =========  ==========  ==========  =========  =========  ==========  ==========  =========  ======
    group    dir  budget  least  slow used  slow early  slow setup  slow hold  fast used  fast early  fast setup  fast hold  status
    =======  ===  ======  =====  =========  ==========  ==========  =========  =========  ==========  ==========  =========  ======
-   header   in   7.000   -0.2   5.54       -0.088      1.761       0.618      4.94       -0.078      4.583       0.144      PASS
-   header   out  5.000   0.0    4.949      0.748       5.053       1.155      4.706      0.309       5.955       0.397      PASS
-   control  in   6.200   0.0    3.075      0.309       6.04        0.617      1.133      0.114       9.133       0.234      PASS
-   result   out  6.400   -0.5   4.578      1.229       4.275       2.804      1.586      0.421       8.569       0.965      PASS
-   bus      in   5.600   -0.2   0.984      -0.093      8.689       0.857      0.381      -0.053      10.104      0.316      PASS
-   bus      out  5.600   0.0    2.118      1.262       8.112       1.369      0.818      0.459       9.942       0.445      PASS
-   test     in   7.200   0.0    6.134      0.586       1.259       1.534      5.259      0.218       4.47        0.554      PASS
-   scan     in   6.600   0.0    2.017      0.793       7.554       1.631      0.772      0.206       9.725       0.552      PASS
-   scan     out  5.900   0.0    2.488      1.128       6.658       2.073      1.076      0.365       9.445       0.656      PASS
-   reset    in   6.200   -      1.867      1.009       8.377       1.201      0.77       0.373       9.963       0.424      PASS
+   header   in   7.000   -0.2   5.516      -0.009      1.795       0.776      4.946      -0.035      4.651       0.19       PASS
+   header   out  5.000   0.0    4.76       0.55        5.0         1.201      4.635      0.23        5.929       0.422      PASS
+   control  in   6.200   0.0    2.922      0.301       5.347       0.694      1.169      0.113       8.896       0.197      PASS
+   result   out  6.400   -0.5   3.458      0.736       5.392       2.48       1.274      0.214       8.941       0.896      PASS
+   bus      in   5.600   -0.2   1.003      0.032       8.289       1.217      0.414      0.015       10.006      0.437      PASS
+   bus      out  5.600   0.0    2.335      1.417       7.858       1.582      0.803      0.473       9.913       0.496      PASS
+   test     in   7.200   0.0    6.574      0.652       0.821       1.509      5.479      0.24        4.239       0.578      PASS
+   scan     in   6.600   0.0    1.883      0.595       7.712       1.845      0.713      0.158       9.798       0.639      PASS
+   scan     out  5.900   0.0    2.356      1.311       6.722       2.531      1.014      0.482       9.503       0.81       PASS
+   reset    in   6.200   -      2.522      1.607       7.787       1.764      0.954      0.555       9.824       0.576      PASS
    =======  ===  ======  =====  =========  ==========  ==========  =========  =========  ==========  ==========  =========  ======
 
 .. table:: ``u_lookup3``
@@ -64,14 +64,14 @@ All figures are in ns. ``least`` is the group's early bound and ``early`` its sm
    =======  ===  ======  =====  =========  ==========  ==========  =========  =========  ==========  ==========  =========  ======
    group    dir  budget  least  slow used  slow early  slow setup  slow hold  fast used  fast early  fast setup  fast hold  status
    =======  ===  ======  =====  =========  ==========  ==========  =========  =========  ==========  ==========  =========  ======
-   header   in   7.000   -0.2   5.856      0.235       1.7         0.945      5.001      -0.013      4.613       0.209      PASS
-   header   out  5.000   0.0    4.602      0.409       5.418       0.833      4.634      0.239       6.032       0.331      PASS
-   control  in   6.200   0.0    3.676      0.67        5.41        1.199      1.41       0.166       8.793       0.297      PASS
-   result   out  6.400   -0.5   5.475      0.886       3.399       2.427      1.961      0.452       8.226       1.009      PASS
-   bus      in   5.600   -0.2   1.54       0.439       8.112       1.369      0.531      0.088       9.942       0.445      PASS
-   bus      out  5.600   0.0    1.37       0.109       8.499       0.209      0.661      0.117       9.957       0.1        PASS
-   test     in   7.200   0.0    7.03       0.902       0.566       2.233      5.619      0.281       4.126       0.866      PASS
-   scan     in   6.600   0.0    2.753      1.311       6.658       2.073      0.99       0.318       9.445       0.656      PASS
-   scan     out  5.900   0.0    4.534      0.371       4.918       0.946      4.594      0.227       5.863       0.383      PASS
-   reset    in   6.200   -      2.666      1.697       7.608       1.947      1.054      0.601       9.676       0.691      PASS
+   header   in   7.000   -0.2   5.772      0.219       1.326       1.056      4.976      -0.009      4.476       0.228      PASS
+   header   out  5.000   0.0    4.716      0.463       5.075       1.114      4.673      0.252       5.899       0.441      PASS
+   control  in   6.200   0.0    3.497      0.735       4.789       1.111      1.429      0.188       8.615       0.259      PASS
+   result   out  6.400   -0.5   4.043      0.94        4.859       2.371      1.49       0.403       8.676       0.944      PASS
+   bus      in   5.600   -0.2   1.408      0.42        7.858       1.582      0.492      0.088       9.913       0.496      PASS
+   bus      out  5.600   0.0    1.291      0.096       8.61        0.242      0.625      0.108       9.987       0.121      PASS
+   test     in   7.200   0.0    7.113      0.884       0.212       2.053      5.729      0.266       3.954       0.816      PASS
+   scan     in   6.600   0.0    2.705      1.095       6.722       2.531      0.935      0.23        9.503       0.81       PASS
+   scan     out  5.900   0.0    4.468      0.286       4.98        0.708      4.571      0.195       5.908       0.281      PASS
+   reset    in   6.200   -      3.135      2.167       7.24        2.303      1.144      0.726       9.646       0.741      PASS
    =======  ===  ======  =====  =========  ==========  ==========  =========  =========  ==========  ==========  =========  ======

@@ -48,14 +48,14 @@ for {set index 0} {$index < 4} {incr index} {
     error "u_lookup$index is [$inst getOrient], the offsets below assume R0"
   }
   lassign [$inst getLocation] x y
-  lappend stages [list [expr {$index + 2}] "u_lookup$index bus column" u_lookup$index/u_bus_stage \
+  lappend stages [list [expr {$index + 2}] "u_lookup$index rows under B" u_lookup$index/u_bus_stage \
     {*}[stage_flops $lookup u_bus_stage $x $y]]
 }
 lappend stages [list 6 "east strip" u_bus_east {*}[stage_flops $top u_bus_east 0 0]]
 
 # TABLE
-set row "   %-5s  %-20s  %-25s  %-5s  %-16s  %-18s  %-18s"
-set rule [format $row ===== [string repeat = 20] [string repeat = 25] ===== [string repeat = 16] [string repeat = 18] \
+set row "   %-5s  %-22s  %-25s  %-5s  %-16s  %-18s  %-18s"
+set rule [format $row ===== [string repeat = 22] [string repeat = 25] ===== [string repeat = 16] [string repeat = 18] \
   [string repeat = 18]]
 puts ".. table:: Write bus stages"
 puts ""
@@ -64,8 +64,8 @@ puts [string trimright [format $row stage place instance flops "reset tied high"
 puts $rule
 foreach stage $stages {
   lassign $stage number place name count tied x0 x1 y0 y1
-  puts [format $row $number $place ``$name`` $count $tied \
+  puts [string trimright [format $row $number $place ``$name`` $count $tied \
     [format "%.2f to %.2f" [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}]] \
-    [format "%.2f to %.2f" [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]]
+    [format "%.2f to %.2f" [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]]]
 }
 puts $rule
