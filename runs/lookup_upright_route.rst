@@ -140,6 +140,8 @@ Not checked
 ===========
 
 - The kit's DRC did not check density (the tool's note).
-- The pin route trial ran on the first route's clocked database. The third
-  route's clock tree and hold repair differ, and its own full route had no
-  violation.
+- The pin route trial ran first on the first route's clocked database. We
+  ran it again (``make pin-route-trial-lookup``, 6 threads) on the third
+  route's clocked database, which has that route's clock tree and hold
+  repair: again 1208 nets, 0 violations after 40 iterations (3 min 50 s),
+  with the same Metal5 shorts at the bus inputs on the way.
