@@ -145,3 +145,6 @@ Not checked
   route's clocked database, which has that route's clock tree and hold
   repair: again 1208 nets, 0 violations after 40 iterations (3 min 50 s),
   with the same Metal5 shorts at the bus inputs on the way.
+- The trial fails when violations remain. Cut to its first iterations
+  (``LOOKUP_TRIAL_ITERATIONS=1``), it ended with 161 violations and exited
+  non-zero (``Pin route trial: 161 violations.``).

@@ -31,7 +31,8 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -congestion_iterations 30 -verbose
 source $::env(PRE_DETAIL_ROUTE_TCL)
 set report $::env(LOOKUP_TRIAL_REPORT)
-detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+set iterations [expr {[info exists ::env(LOOKUP_TRIAL_ITERATIONS)] ? $::env(LOOKUP_TRIAL_ITERATIONS) : 64}]
+detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1
 set violations [detailed_route_num_drvs]
 utl::info FLW 982 "Pin route trial: $violations violations."
 if {$violations > 0} {
