@@ -22,7 +22,7 @@ wide-fill build of the sixth route (commit 1acfe41) and the release build
 (commit 884bcf2, from a clean clone) count the extra rules too. The upright
 rows are the partition's second outline (SRAM B turned R270): its trial
 placements give the placement check's figures and the global router's
-overflow, and its routes give sign-off's timing.
+overflow, and its routes and the top's route on it give sign-off's figures.
 
 ===================  ==========  =========  ========  ========  =======  ========  =======  ============================
 run                  level       stage      WNS (ns)  TNS (ns)  hold     overflow  DRC      standard-cell area
@@ -63,6 +63,7 @@ upright pin trial    pcl_lookup  DRT, B     n/a       n/a       n/a      0      
 upright route 1      pcl_lookup  6_final    +0.114    0         -0.064   0         not run  n/a
 upright route 2      pcl_lookup  6_final    -0.057    -0.057    met       0         not run  n/a
 upright route 3      pcl_lookup  6_final    +0.158    0         +0.019   0         0        242,880 um² (sign-off)
+top upright route    pcl_top     ECO        +1.662    0         +0.058   0         0        182,795 um² (sign-off)
 ===================  ==========  =========  ========  ========  =======  ========  =======  ============================
 
 Records: ``trial_synthesis.rst``, ``lookup_trial_place.rst``,
@@ -73,7 +74,9 @@ Records: ``trial_synthesis.rst``, ``lookup_trial_place.rst``,
 partition's fourth route), ``signoff_lookup.rst``, ``signoff_top_second.rst``,
 ``signoff_top.rst``, ``signoff_top_eco.rst``, ``signoff_top_fourth.rst``, ``signoff_top_fifth.rst``,
 ``signoff_sixth.rst``, ``signoff_fill.rst``, ``release_1_0.rst``, ``bench_rtl.rst`` (the testbench's first run on the RTL),
-``lookup_upright_place.rst`` and ``lookup_upright_route.rst``. Pictures:
+``lookup_upright_place.rst``, ``lookup_upright_route.rst`` and ``top_upright_route.rst``. Pictures:
 ``pcl_lookup_place.png``, ``pcl_top_place.png``, ``pcl_lookup_route.png`` (fourth
 route), ``pcl_top_route.png``, ``pcl_top_fourth_route.png``, ``pcl_top_fifth_route.png``
-and ``pcl_top_sixth_route.png``.
+and ``pcl_top_sixth_route.png``, and for the second outline
+``pcl_lookup_upright_place.png``, ``pcl_lookup_upright_congestion.png``,
+``pcl_lookup_upright_route.png`` and ``pcl_top_upright_route.png``.

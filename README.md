@@ -13,93 +13,110 @@ own clock and the outer stages of the packet-buffer write bus.
 The specification is `doc/specification.rst`, the ports and registers are
 in `doc/interface.rst`, and chip integration reads `doc/integration.rst`.
 
-![pcl_top, sixth route, after its ECO](runs/pcl_top_sixth_route.png)
+![pcl_top on the second outline, after its ECO](runs/pcl_top_upright_route.png)
 
 ## Status
 
-Release 1.0 is commit 884bcf2, built and judged from a clean clone with an
-empty `build/` (`runs/release_1_0.rst`). Both levels give SIGNOFF PASS with
-the sign-off tool's release bars: the partition on its fourth route, and
-the top after its ECO on its sixth route, with the kit's whole DRC deck,
-the extra rule files included, and the locked outline goals. Flat timing
-across both levels meets setup and hold at both corners on every instance,
-and every pin group of the one partition constraint set is within its
-budget. The RTL and the outline are frozen (the specification, Floorplan,
-Outline at RTL freeze).
+Main holds the partition's second outline. SRAM B is turned upright (R270)
+with its pins facing a 92.18 um column, and the write bus runs in a band in
+the south of each partition, over SRAM C and through the rows under B. The
+partition is 1503.36 x 1360.80 um and the die 6301.84 x 2170 um. The RTL and
+the testbench are unchanged from release 1.0.
 
-The design is not signed off as a whole. The partition's utilization is
-32.2% against the 50% target, the one miss on the pending list, and
-`make signoff` fails on it in `make targets`.
+On main, the build of commit 239d34d gives SIGNOFF PASS on the partition
+and on the top after its ECO, with the locked limits and the locked
+testbench. Flat timing meets setup and hold and all 40 pin groups at both
+corners on every instance, with the one partition constraint set of release
+1.0, and every own check of `make signoff` passes, `make targets` included.
+The routed partition's utilization is 49.3%, within the band of 45% to 55%.
+The parts of `make signoff` ran one by one on a build made stage by stage in
+one working folder, not from a clean clone, and release 1.1 has not been made
+yet.
+
+Release 1.0 is commit 884bcf2, on the first outline (1670.40 x 1360.80 um),
+built and judged from a clean clone (`runs/release_1_0.rst`). It stays
+buildable from that commit. Its partition utilization was 32.2%, so it was
+not signed off as a whole.
 
 ## Targets and results
 
-Every figure comes from the release run of commit 884bcf2 (the partition's
-fourth route and the top's sixth route after its ECO, `runs/release_1_0.rst`),
-unless the row says otherwise.
+The main column comes from the build of commit 239d34d on the second
+outline: `signoff run` with `--record` on each level, `make views`,
+`make flat-timing`, `make targets`, `make xcheck` and `make scan-shift-final`
+run one by one (`runs/lookup_upright_route.rst`, `runs/top_upright_route.rst`).
+The release 1.0 column is the release run of commit 884bcf2.
 
-| target | specification | result | run |
-|---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 87.5 MHz, setup uncertainty 0.35 ns, 5% derate | partition +0.358 ns, top +0.871 ns, flat +0.828 ns | sign-off, flat timing |
-| hold, every corner | 50 ps uncertainty | partition +0.023 ns, top +0.077 ns, flat +0.153 ns slow and +0.015 ns fast | sign-off, flat timing |
-| port budgets, one constraint set for four instances | derived, revised once, confirmed flat | 40 of 40 pin groups at both corners on every instance (`doc/flat_timing.rst`) | flat timing |
-| DRC and LVS | no marker, no waiver | partition 0 markers, LVS clean; top 0 markers with the kit's extra rule files, LVS clean | sign-off |
-| antenna | the kit's rules | both levels clean in sign-off; assembled top GDS, the kit's deck with layer-by-layer diode credit: 0 gates over, 2 at 200.6 inside the partition (standing up to 220) | sign-off, `make targets` |
-| slew, capacitance, fanout | the Liberty limits | both levels clean | sign-off |
-| APB and scan clocks | 50 MHz asynchronous, 25 MHz shift | both modes timed at every corner | sign-off |
-| throughput | 500 keys per 1000 cycles | 500 | testbench `test=workload` |
-| lookup latency | at most 28 cycles | 27 (largest over all runs) | testbench |
-| bus latency | exactly 6 cycles | 6 in every run | testbench |
-| outline | about 3 to 1, frozen at RTL freeze | 6970 x 2170 um, 3.21 to 1; die-area goals pass at both levels | `make targets`, sign-off |
-| partition utilization | 50% at RTL freeze | 32.2% (open) | `make targets` |
-| channels between instances | at most 40 um | 30.24 um | `make targets` |
-| routing layers | Metal5 in the partition, TopMetal1 at the top | none above either | sign-off |
-| static IR drop | 3% (2.0% partition, 1.0% top) | partition 0.106%, top 0.039% | sign-off |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | 0 markers | `make targets` |
-| clock insertion and skew | own bars: skew 0.5 ns, insertion 2.5 ns partition, 6.0 ns top | partition 1.85 ns, 0.23 ns; top 4.54 ns, 0.433 ns (0.178 ns at the fast corner) | `make targets`, slow corner |
-| scan | full scan, chains by location | 4 x 441 in the partition, 4 x 1764 through the partitions, 968 and 468 at the top; every chain shifts on the final netlists | `make scan-shift-final` |
-| reset | no control output unknown after reset | passes | `make xcheck` |
-| coverage and mutants | 90% of lines and branches | partition 100% and 100%, 26 of 30 mutants; top 99.3% and 99.2%, 29 of 30 | `make check` |
-| cells | about 15,000 partition, 10,000 top | 13,021 in the partition, 8,977 at the top (fill excluded) | sign-off |
+| target | specification | main, second outline | release 1.0 | run |
+|---|---|---|---|---|
+| core clock, slow corner (1.08 V, 125 C) | 87.5 MHz, setup uncertainty 0.35 ns, 5% derate | partition +0.158 ns, top +1.662 ns, flat +0.967 ns | partition +0.358 ns, top +0.871 ns, flat +0.828 ns | sign-off, flat timing |
+| hold, every corner | 50 ps uncertainty | partition +0.019 ns, top +0.058 ns, flat +0.163 ns slow and +0.007 ns fast | partition +0.023 ns, top +0.077 ns, flat +0.153 ns and +0.015 ns | sign-off, flat timing |
+| port budgets, one constraint set for four instances | derived, revised once, confirmed flat | 40 of 40 pin groups at both corners on every instance, set unchanged | 40 of 40 | flat timing |
+| DRC and LVS | no marker, no waiver | partition 0 markers with the kit's extra rule files, LVS clean; top 0 markers with the extra rule files, LVS clean | both 0 markers, LVS clean | sign-off |
+| antenna | the kit's rules | both levels clean in sign-off; assembled top GDS, layer-by-layer diode credit: 0 gates over, 6 from 200.9 to 204.6 (standing up to 220) | clean; 0 gates over, 2 at 200.6 | sign-off, `make targets` |
+| slew, capacitance, fanout | the Liberty limits | both levels clean; partition repair aims at 1.0 ns, worst setup path at 0.846 ns | both clean | sign-off |
+| APB and scan clocks | 50 MHz asynchronous, 25 MHz shift | both modes timed at every corner | the same | sign-off |
+| throughput | 500 keys per 1000 cycles | 500 | 500 | testbench `test=workload` |
+| lookup latency | at most 28 cycles | 27 (largest over all runs) | 27 | testbench |
+| bus latency | exactly 6 cycles | 6 in every run | 6 | testbench |
+| outline | about 3 to 1 | 6301.84 x 2170 um, 2.90 to 1; die-area goals pass at both levels | 6970 x 2170 um, 3.21 to 1 | `make targets`, sign-off |
+| partition utilization | 50% at RTL freeze | 49.3% routed; 39.1% at placement, which `make check` judges (pending) | 32.2% | `make targets` |
+| channels between instances | at most 40 um | 30.24 um | 30.24 um | `make targets` |
+| routing layers | Metal5 in the partition, TopMetal1 at the top | none above either | the same | sign-off |
+| static IR drop | 3% (2.0% partition, 1.0% top) | partition 0.061%, top 0.051% | 0.106%, 0.039% | sign-off |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | 0 markers | 0 markers | `make targets` |
+| clock insertion and skew | own bars: skew 0.5 ns, insertion 2.5 ns partition, 6.0 ns top | partition 2.03 ns, 0.279 ns; top 4.14 ns, 0.367 ns (slow corner) | 1.85 ns, 0.23 ns; 4.54 ns, 0.433 ns | `make targets` |
+| scan | full scan, chains by location | 4 x 441 in the partition, 4 x 1764 through the partitions, 968 and 468 at the top; every chain shifts on the final netlists | the same | `make scan-shift-final` |
+| reset | no control output unknown after reset | passes | passes | `make xcheck` |
+| coverage and mutants | 90% of lines and branches | partition 100% and 100%, 26 of 30 mutants; top 99.3% and 99.2%, 29 of 30 | the same | sign-off |
+| cells | about 15,000 partition, 10,000 top | 13,354 in the partition (242,880 um²); top 182,795 um² of cells | 13,021, 8,977 | sign-off |
 
 ## Closed and open
 
-Closed:
+Closed on main:
 
-- Release 1.0 from a clean clone (`runs/release_1_0.rst`): `make check`
-  passes, `make signoff` gives SIGNOFF PASS on both levels with the release
-  bars and passes every own check but the utilization target, and
-  `make views` writes the 22 views with their manifest.
-- Sign-off of both levels, as above. The top's DRC finished once the rows
-  were filled with the kit's wide filler cells, which cut the flattened
-  layout's filler count to a third.
-- Flat timing per instance (`doc/flat_timing.rst`, with the per-instance
-  tables) and the budget record with its first, revised and closing tables
-  (`doc/budgets.rst`).
-- Antennas across the partition edge. The sign-off tool reads each level
-  alone and cannot see a net that crosses the edge, so both sides carry
-  diodes (one beside each partition input pin inside the partition, one
-  beside each top gate that a partition drives), and the project's own
-  check `top_crossing_antenna` in `make targets` stands in: the kit's
-  antenna deck with layer-by-layer diode credit on the assembled top GDS.
-  It finds no gate over the rule. Two gates of one reset buffer inside the
-  partition, on a net that does not cross the edge, reach 200.6 against 200
-  and stand under the allowance of 220.
-- Hand-off views (`make views`) and integration notes (`doc/integration.rst`).
-- A requirement-to-test table (the specification, section Verification).
+- The second outline (`doc/specification.rst`, sections Floorplan and
+  Power and routing layers, and the review table, rows T1 to T5). The column
+  was sized at global route: 68.18 um overflowed, 80.18 um left one
+  overflow, 92.18 um routed clean (`runs/lookup_upright_place.rst`).
+- B's own grid: TopMetal1 stacks on every Metal4 line of B (68 `VSS!`,
+  64 `VDDARRAY!`, 68 `VDD!`), one power strap inside the strip of short
+  `VDD!` segments, and every rail in the bus band fed. A grid check after
+  the grid stage counts them and fails on a line or rail without a stack.
+- B's nets routed alone on the clocked partition with no violation before
+  the full route's detailed routing (`make pin-route-trial-lookup`).
+- The partition's sign-off on its third upright route, with the kit's extra
+  DRC rule files.
+- Flat timing on the new outline with release 1.0's constraint set
+  (`doc/budgets.rst`, section Second outline, and the per-instance tables).
+- Antennas across the partition edge: the sign-off tool reads each level
+  alone, so both sides carry diodes, and the project's own check
+  `top_crossing_antenna` in `make targets` stands in on the assembled top
+  GDS.
 
 Open:
 
-- Partition utilization is 32.2% against 50%. The outline was derived from
-  the measured cell area and frozen at RTL freeze, and of the macro
-  arrangements compared in the specification (Floorplan, Outline at RTL
-  freeze) the only one that keeps the top near 3 to 1 and comes closer
-  turns SRAM B upright (41.1%). It is not adopted (`signoff/pending`).
+- Release 1.1 from a clean clone (`make check`, `make signoff` with the
+  release bars, `make views`) has not been run, so main's figures come from
+  a build made stage by stage in one folder. `make signoff` as one target
+  has not run on the second outline either. Both sign-off runs used
+  `--record`, not `--release`.
+- Partition utilization at placement is 39.1%, and `make check` judges it
+  there (`signoff/pending`). The clock tree and the hold and slew repairs
+  add about a quarter to the cell area, so the routed partition reaches
+  49.3%.
 - The partitions' Liberty views give every arc its late figure. The top's
   hold repairs scale their early delays by 0.88, which flat timing supports
   (`doc/integration.rst`, section Partition views and the top's hold repair).
-- `u_lookup1`'s test inputs pass their early bound at the fast corner by
-  0.023 ns, the smallest margin of the constraint set.
-- The bus band is 360 um, twice the plan's 180 um (`runs/lookup_trial_place.rst`).
+- Flat hold at the fast corner is +0.007 ns inside `u_lookup1`
+  (`bytes_q[62]` to `hdr_ready`), and the test inputs use 7.113 of their
+  7.2 ns at the slow corner. These are the smallest margins.
+- Of the six gates that stand between 200 and 220 in the crossing antenna
+  check, one is the top's input buffer of `hdr1_data[103]` (201.0), which has
+  no diode, so the chip's own wire to that port adds to it
+  (`doc/integration.rst`, section Antennas at the pins).
+- Two of the three bus tracks in each row are neighbours, and the detailed
+  router needs several iterations to stagger the bits' vias at C's east
+  edge (`runs/lookup_upright_route.rst`).
 - Mutant survivors that no port can show: 4 of the partition's 30, and at
   the top one of 30 and one of the 20 control mutants (`runs/bench_rtl.rst`).
 
@@ -129,6 +146,8 @@ is needed for the checks below.
   channels, aspect, clock insertion and skew, TopMetal2 spacing, antennas on
   the assembled top GDS, clock-path slew). It takes hours (3 hours
   50 minutes in release 1.0).
+- `make pin-route-trial-lookup` routes the partition's SRAM B nets alone on
+  the clocked partition, the column's check before a full route.
   `SIGNOFF_JOBS` sets the tool's jobs, `SIGNOFF_ARGS=--record` writes its
   figures to `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the
   release bars, as release 1.0 did.
