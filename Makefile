@@ -35,7 +35,7 @@ check-floorplan: check-place-lookup place-top
 	LEVEL=lookup ODB=$(LOOKUP_PLACED) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 	LEVEL=top ODB=$(TOP_PLACED) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 	mkdir -p $(CHECK_OUT)
-	ODB=$(LOOKUP_PLACED) BROKEN_ODB=$(CHECK_OUT)/broken_lookup.odb openroad -exit -no_init -no_splash scripts/break_floorplan.tcl
+	ODB=$(LOOKUP_PLACED) BROKEN_ODB=$(CHECK_OUT)/broken_lookup.odb openroad -exit -no_init -no_splash tests/cases/break_floorplan.tcl
 	! LEVEL=lookup ODB=$(CHECK_OUT)/broken_lookup.odb openroad -exit -no_init -no_splash scripts/check_floorplan.tcl \
 	  > $(CHECK_OUT)/broken_floorplan.txt 2>&1
 	grep -q '^FAIL  lookup_macros' $(CHECK_OUT)/broken_floorplan.txt

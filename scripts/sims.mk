@@ -23,7 +23,7 @@ xcheck:
 	grep -q '^xcheck: PASS' $(XCHECK_OUT)/xcheck.log
 
 	cp --parents $(XCHECK_RTL) $(XCHECK_OUT)/broken
-	patch -p1 -d $(XCHECK_OUT)/broken < scripts/xcheck/bank_sel_no_reset.patch
+	patch -p1 -d $(XCHECK_OUT)/broken < tests/cases/bank_sel_no_reset.patch
 	cd $(XCHECK_OUT)/broken && $(XCHECK_COMPILE) -o xcheck.vvp $(XCHECK_RTL) $(XCHECK_MODELS) \
 	  $(CURDIR)/scripts/xcheck/xcheck_tb.sv > compile.log 2>&1 || { cat compile.log; exit 1; }
 	! vvp -n $(XCHECK_OUT)/broken/xcheck.vvp > $(XCHECK_OUT)/broken/xcheck.log 2>&1
@@ -72,7 +72,7 @@ scan-shift-run:
 	vvp -n $(SCAN_OUT)/pcl_top.vvp $$(cat $(SCAN_OUT)/pcl_top.chains) | tee $(SCAN_OUT)/pcl_top.log
 	grep -q '^scan-shift: PASS' $(SCAN_OUT)/pcl_top.log
 
-	python3 -B scripts/scan/break_chain.py --top pcl_lookup --chain 2 $(SCAN_OUT)/pcl_lookup.v $(SCAN_OUT)/broken/pcl_lookup.v
+	PYTHONPATH=scripts/scan python3 -B tests/cases/break_chain.py --top pcl_lookup --chain 2 $(SCAN_OUT)/pcl_lookup.v $(SCAN_OUT)/broken/pcl_lookup.v
 	! python3 scripts/scan/scan_chains.py --top pcl_lookup --table $(SCAN_OUT)/broken/pcl_lookup.chains \
 	  $(SCAN_OUT)/broken/pcl_lookup.v > $(SCAN_OUT)/broken/chains.log 2>&1
 	grep -q '^FAIL  pcl_lookup: the chains hold' $(SCAN_OUT)/broken/chains.log

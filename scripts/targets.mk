@@ -70,13 +70,13 @@ targets-negative:
 	mkdir -p $(TARGETS_NEGATIVE)
 
 	LEVEL=lookup ODB=$(TARGETS_LOOKUP_ODB) BROKEN_ODB=$(TARGETS_NEGATIVE)/lookup.odb \
-	  $(TARGETS_OPENROAD) scripts/targets/break_floorplan.tcl > $(TARGETS_NEGATIVE)/break_lookup.log 2>&1
+	  $(TARGETS_OPENROAD) tests/cases/break_targets_floorplan.tcl > $(TARGETS_NEGATIVE)/break_lookup.log 2>&1
 	! LEVEL=lookup ODB=$(TARGETS_NEGATIVE)/lookup.odb $(TARGETS_OPENROAD) scripts/targets/floorplan.tcl \
 	  > $(TARGETS_NEGATIVE)/lookup_floorplan.log 2>&1
 	grep -E '^FAIL  lookup_utilization +1[0-9]{2}\.' $(TARGETS_NEGATIVE)/lookup_floorplan.log
 
 	LEVEL=top ODB=$(TARGETS_TOP_ODB) BROKEN_ODB=$(TARGETS_NEGATIVE)/top.odb \
-	  $(TARGETS_OPENROAD) scripts/targets/break_floorplan.tcl > $(TARGETS_NEGATIVE)/break_top.log 2>&1
+	  $(TARGETS_OPENROAD) tests/cases/break_targets_floorplan.tcl > $(TARGETS_NEGATIVE)/break_top.log 2>&1
 	! LEVEL=top ODB=$(TARGETS_NEGATIVE)/top.odb $(TARGETS_OPENROAD) scripts/targets/floorplan.tcl \
 	  > $(TARGETS_NEGATIVE)/top_floorplan.log 2>&1
 	grep '^FAIL  top_channel_u_lookup2_u_lookup3' $(TARGETS_NEGATIVE)/top_floorplan.log
@@ -88,12 +88,12 @@ targets-negative:
 	grep '^FAIL  lookup_clk_insertion_slow' $(TARGETS_NEGATIVE)/clock_tree.log
 	grep '^FAIL  lookup_clk_skew_slow' $(TARGETS_NEGATIVE)/clock_tree.log
 
-	GDS=$(TARGETS_NEGATIVE)/topmetal2.gds $(TARGETS_PYTHON) scripts/targets/topmetal2_sample.py
+	GDS=$(TARGETS_NEGATIVE)/topmetal2.gds $(TARGETS_PYTHON) tests/cases/topmetal2_sample.py
 	! GDS=$(TARGETS_NEGATIVE)/topmetal2.gds $(TARGETS_PYTHON) scripts/targets/topmetal2_spacing.py \
 	  > $(TARGETS_NEGATIVE)/topmetal2.log 2>&1
 	grep -E '^FAIL  top_topmetal2_spacing +1 markers' $(TARGETS_NEGATIVE)/topmetal2.log
 
-	GDS=$(TARGETS_NEGATIVE)/antenna.gds $(TARGETS_PYTHON) scripts/targets/antenna_sample.py
+	GDS=$(TARGETS_NEGATIVE)/antenna.gds $(TARGETS_PYTHON) tests/cases/antenna_sample.py
 	! GDS=$(TARGETS_NEGATIVE)/antenna.gds TOP_CELL=antenna_sample WORK=$(TARGETS_NEGATIVE)/antenna \
 	  $(TARGETS_PYTHON) scripts/targets/crossing_antenna.py > $(TARGETS_NEGATIVE)/antenna.log 2>&1
 	grep -E '^FAIL  top_crossing_antenna +1 over, 0 standing' $(TARGETS_NEGATIVE)/antenna.log

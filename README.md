@@ -135,7 +135,8 @@ is needed for the checks below.
   four-state reset simulation (`make xcheck`), the scan shift simulation
   through every chain of both placed netlists (`make scan-shift`), and the
   missing-input case of `make views`. Each own check also runs once on a
-  broken input, where it must fail.
+  broken input, where it must fail. The scripts and the patch that make the
+  broken inputs are in `tests/cases/`.
 - `make signoff` rebuilds both levels to GDS, runs the ECO on the routed top
   (`flow/top/eco.tcl`), runs the sign-off tool on `signoff/pcl_lookup.toml`
   and `signoff/pcl_top.toml` (the top after its ECO, with a `[frozen]` table
