@@ -1,6 +1,6 @@
-================================
+===================================
 Partition route with SRAM B upright
-================================
+===================================
 
 The partition on its second outline (``runs/lookup_upright_place.rst``, trial
 4, 1503.36 x 1360.80 um) went through the clock tree, routing and sign-off
@@ -123,7 +123,7 @@ figure                   first route  second       third        first outline
 =======================  ===========  ===========  ===========  ============
 setup, slow              +0.114 ns    -0.057 ns    +0.158 ns    +0.358 ns
 hold, worst corner       -0.064 ns    met          +0.019 ns    +0.023 ns
-cell area                n/a          n/a          242,880 um²  234,907 um²
+cell area                n/a          n/a          242,883 um²  234,907 um²
 utilization (routed)     n/a          n/a          49.3%        32.2%
 IR drop                  n/a          n/a          0.061%       0.106%
 clock skew               n/a          n/a          0.255 ns     0.220 ns

@@ -19,7 +19,9 @@ sign-off's figures after the ECO, with the DRC column counted without the
 kit's extra rules, and the trials of the fifth route and the first build of
 the sixth give flat timing (``make flat-timing``) after their ECO. The
 wide-fill build of the sixth route (commit 1acfe41) and the release build
-(commit 884bcf2, from a clean clone) count the extra rules too. The upright
+(commit 884bcf2, from a clean clone) count the extra rules too, and so does
+release 1.1 (commit e8841b3, from a clean clone) at the top. Its partition ran
+without them, as the tool does in a release of over 10,000 cells. The upright
 rows are the partition's second outline (SRAM B turned R270): its trial
 placements give the placement check's figures and the global router's
 overflow, and its routes and the top's route on it give sign-off's figures.
@@ -61,9 +63,11 @@ upright trial 4      pcl_lookup  3_place    +0.442    0         not run  0      
 upright trial A      pcl_lookup  3_place    -0.088    -0.615    not run  1         not run  193,107 um², 41.0% of rows
 upright pin trial    pcl_lookup  DRT, B     n/a       n/a       n/a      0         0        n/a
 upright route 1      pcl_lookup  6_final    +0.114    0         -0.064   0         not run  n/a
-upright route 2      pcl_lookup  6_final    -0.057    -0.057    met       0         not run  n/a
-upright route 3      pcl_lookup  6_final    +0.158    0         +0.019   0         0        242,880 um² (sign-off)
+upright route 2      pcl_lookup  6_final    -0.057    -0.057    met      0         not run  n/a
+upright route 3      pcl_lookup  6_final    +0.158    0         +0.019   0         0        242,883 um² (sign-off)
 top upright route    pcl_top     ECO        +1.662    0         +0.058   0         0        182,795 um² (sign-off)
+lookup release 1.1   pcl_lookup  6_final    +0.158    0         +0.019   0         0        242,883 um² (sign-off)
+top release 1.1      pcl_top     ECO        +1.662    0         +0.058   0         0        182,795 um² (sign-off)
 ===================  ==========  =========  ========  ========  =======  ========  =======  ============================
 
 Records: ``trial_synthesis.rst``, ``lookup_trial_place.rst``,
@@ -74,7 +78,7 @@ Records: ``trial_synthesis.rst``, ``lookup_trial_place.rst``,
 partition's fourth route), ``signoff_lookup.rst``, ``signoff_top_second.rst``,
 ``signoff_top.rst``, ``signoff_top_eco.rst``, ``signoff_top_fourth.rst``, ``signoff_top_fifth.rst``,
 ``signoff_sixth.rst``, ``signoff_fill.rst``, ``release_1_0.rst``, ``bench_rtl.rst`` (the testbench's first run on the RTL),
-``lookup_upright_place.rst``, ``lookup_upright_route.rst`` and ``top_upright_route.rst``. Pictures:
+``lookup_upright_place.rst``, ``lookup_upright_route.rst``, ``top_upright_route.rst`` and ``release_1_1.rst``. Pictures:
 ``pcl_lookup_place.png``, ``pcl_top_place.png``, ``pcl_lookup_route.png`` (fourth
 route), ``pcl_top_route.png``, ``pcl_top_fourth_route.png``, ``pcl_top_fifth_route.png``
 and ``pcl_top_sixth_route.png``, and for the second outline

@@ -99,4 +99,6 @@ Not checked
 - The tool's antenna check does not see the partitions' inputs, whose
   abstract has no antenna figures. ``top_crossing_antenna`` stands in.
 - This build was not made from a clean clone, and ``make signoff`` did not
-  run as one target. Each of its parts ran on this build.
+  run as one target. Each of its parts ran on this build. Release 1.1
+  (``release_1_1.rst``) later ran ``make signoff`` as one target from a clean
+  clone and gave the same databases.

@@ -17,21 +17,25 @@ in `doc/interface.rst`, and chip integration reads `doc/integration.rst`.
 
 ## Status
 
-Main holds the partition's second outline. SRAM B is turned upright (R270)
-with its pins facing a 92.18 um column, and the write bus runs in a band in
-the south of each partition, over SRAM C and through the rows under B. The
-partition is 1503.36 x 1360.80 um and the die 6301.84 x 2170 um. The RTL and
-the testbench are unchanged from release 1.0.
+Release 1.1 is commit e8841b3, the partition's second outline. SRAM B is
+turned upright (R270) with its pins facing a 92.18 um column, and the write
+bus runs in a band in the south of each partition, over SRAM C and through
+the rows under B. The partition is 1503.36 x 1360.80 um and the die
+6301.84 x 2170 um. The RTL and the testbench are unchanged from release 1.0.
 
-On main, the build of commit 239d34d gives SIGNOFF PASS on the partition
-and on the top after its ECO, with the locked limits and the locked
-testbench. Flat timing meets setup and hold and all 40 pin groups at both
-corners on every instance, with the one partition constraint set of release
-1.0, and every own check of `make signoff` passes, `make targets` included.
-The routed partition's utilization is 49.3%, within the band of 45% to 55%.
-The parts of `make signoff` ran one by one on a build made stage by stage in
-one working folder, not from a clean clone, and release 1.1 has not been made
-yet.
+Release 1.1 was built and judged from a clean clone (`runs/release_1_1.rst`).
+`make signoff` with the release bars gives SIGNOFF PASS on the partition and
+on the top after its ECO, with the locked limits and the locked testbench,
+and every own check passes: flat timing meets setup and hold and all 40 pin
+groups at both corners on every instance with the one partition constraint
+set of release 1.0, and `make targets` passes with the routed partition at
+49.3% utilization. The design is signed off as a whole. The release build's
+databases are the same as those of the earlier build of commit 239d34d,
+whose run records give the details.
+
+Main after release 1.1 adds records and moves the own checks' broken inputs
+to `tests/cases/`. No figure below comes from a later commit, and the flow's
+scripts and settings have not changed since.
 
 Release 1.0 is commit 884bcf2, on the first outline (1670.40 x 1360.80 um),
 built and judged from a clean clone (`runs/release_1_0.rst`). It stays
@@ -40,18 +44,16 @@ not signed off as a whole.
 
 ## Targets and results
 
-The main column comes from the build of commit 239d34d on the second
-outline: `signoff run` with `--record` on each level, `make views`,
-`make flat-timing`, `make targets`, `make xcheck` and `make scan-shift-final`
-run one by one (`runs/lookup_upright_route.rst`, `runs/top_upright_route.rst`).
-The release 1.0 column is the release run of commit 884bcf2.
+The release 1.1 column comes from the release run of commit e8841b3 on the
+second outline (`runs/release_1_1.rst`), and the release 1.0 column from the
+release run of commit 884bcf2.
 
-| target | specification | main, second outline | release 1.0 | run |
+| target | specification | release 1.1, second outline | release 1.0 | run |
 |---|---|---|---|---|
 | core clock, slow corner (1.08 V, 125 C) | 87.5 MHz, setup uncertainty 0.35 ns, 5% derate | partition +0.158 ns, top +1.662 ns, flat +0.967 ns | partition +0.358 ns, top +0.871 ns, flat +0.828 ns | sign-off, flat timing |
 | hold, every corner | 50 ps uncertainty | partition +0.019 ns, top +0.058 ns, flat +0.163 ns slow and +0.007 ns fast | partition +0.023 ns, top +0.077 ns, flat +0.153 ns and +0.015 ns | sign-off, flat timing |
 | port budgets, one constraint set for four instances | derived, revised once, confirmed flat | 40 of 40 pin groups at both corners on every instance, set unchanged | 40 of 40 | flat timing |
-| DRC and LVS | no marker, no waiver | partition 0 markers with the kit's extra rule files, LVS clean; top 0 markers with the extra rule files, LVS clean | both 0 markers, LVS clean | sign-off |
+| DRC and LVS | no marker, no waiver | both 0 markers, LVS clean; the top's run with the kit's extra rule files, the partition's in the `--record` run of the same database | both 0 markers, LVS clean | sign-off |
 | antenna | the kit's rules | both levels clean in sign-off; assembled top GDS, layer-by-layer diode credit: 0 gates over, 6 from 200.9 to 204.6 (standing up to 220) | clean; 0 gates over, 2 at 200.6 | sign-off, `make targets` |
 | slew, capacitance, fanout | the Liberty limits | both levels clean; partition repair aims at 1.0 ns, worst setup path at 0.846 ns | both clean | sign-off |
 | APB and scan clocks | 50 MHz asynchronous, 25 MHz shift | both modes timed at every corner | the same | sign-off |
@@ -68,12 +70,14 @@ The release 1.0 column is the release run of commit 884bcf2.
 | scan | full scan, chains by location | 4 x 441 in the partition, 4 x 1764 through the partitions, 968 and 468 at the top; every chain shifts on the final netlists | the same | `make scan-shift-final` |
 | reset | no control output unknown after reset | passes | passes | `make xcheck` |
 | coverage and mutants | 90% of lines and branches | partition 100% and 100%, 26 of 30 mutants; top 99.3% and 99.2%, 29 of 30 | the same | sign-off |
-| cells | about 15,000 partition, 10,000 top | 13,354 in the partition (242,880 um²); top 182,795 um² of cells | 13,021, 8,977 | sign-off |
+| cells | about 15,000 partition, 10,000 top | 13,354 in the partition (242,883 um²); top 182,795 um² of cells | 13,021, 8,977 | sign-off |
 
 ## Closed and open
 
-Closed on main:
+Closed in release 1.1:
 
+- Release 1.1 from a clean clone, `make signoff` with the release bars as
+  one target, exit 0 (`runs/release_1_1.rst`).
 - The second outline (`doc/specification.rst`, sections Floorplan and
   Power and routing layers, and the review table, rows T1 to T5). The column
   was sized at global route: 68.18 um overflowed, 80.18 um left one
@@ -93,13 +97,8 @@ Closed on main:
   `top_crossing_antenna` in `make targets` stands in on the assembled top
   GDS.
 
-Open:
+Open on main and in release 1.1:
 
-- Release 1.1 from a clean clone (`make check`, `make signoff` with the
-  release bars, `make views`) has not been run, so main's figures come from
-  a build made stage by stage in one folder. `make signoff` as one target
-  has not run on the second outline either. Both sign-off runs used
-  `--record`, not `--release`.
 - Partition utilization at placement is 39.1%, and `make check` judges it
   there (`signoff/pending`). The clock tree and the hold and slew repairs
   add about a quarter to the cell area, so the routed partition reaches
@@ -146,12 +145,12 @@ is needed for the checks below.
   targets that the tool does not measure (`make targets`: utilization,
   channels, aspect, clock insertion and skew, TopMetal2 spacing, antennas on
   the assembled top GDS, clock-path slew). It takes hours (3 hours
-  50 minutes in release 1.0).
+  38 minutes in release 1.1).
 - `make pin-route-trial-lookup` routes the partition's SRAM B nets alone on
   the clocked partition, the column's check before a full route.
   `SIGNOFF_JOBS` sets the tool's jobs, `SIGNOFF_ARGS=--record` writes its
   figures to `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the
-  release bars, as release 1.0 did.
+  release bars, as releases 1.0 and 1.1 did.
 - `make release-signoff` runs the sign-off tool with its release bars
   (`--release`) on both levels of the build that `make signoff` judged.
 - `make views` writes the hand-off views of both levels into `build/views/`
