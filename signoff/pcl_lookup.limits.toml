@@ -21,7 +21,7 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.35]
 
-# Outline frozen at RTL freeze: 1670.40 x 1360.80 um.
+# Outline of the second arrangement (SRAM B upright), at 50% utilization: 1503.36 x 1360.80 um.
 [[goal]]
 figure = "die_area_um2"
-max = 2273100
+max = 2046500

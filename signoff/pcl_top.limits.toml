@@ -78,7 +78,7 @@ min = 6
 figure = "bench_max_bus_latency"
 max = 6
 
-# Outline frozen at RTL freeze: 6970 x 2170 um.
+# Outline of the second partition arrangement, at 50% partition utilization: 6301.84 x 2170 um.
 [[goal]]
 figure = "die_area_um2"
-max = 15125000
+max = 13680000
