@@ -30,7 +30,8 @@ check-function:
 	signoff run signoff/pcl_lookup.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CHECK_OUT)/lookup-function
 	signoff run signoff/pcl_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(CHECK_OUT)/top-function
 
-# The floorplan check must also fail on a database with SRAM B turned back to R0 and a header pin moved north.
+# The floorplan check must also fail on a database with SRAM B turned back to R0 and a header pin moved north,
+# and the spare cell step on a region that one group cannot reach and on a group asked for inside a macro.
 check-floorplan: check-place-lookup place-top
 	LEVEL=lookup ODB=$(LOOKUP_PLACED) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
 	LEVEL=top ODB=$(TOP_PLACED) openroad -exit -no_init -no_splash scripts/check_floorplan.tcl
@@ -40,6 +41,12 @@ check-floorplan: check-place-lookup place-top
 	  > $(CHECK_OUT)/broken_floorplan.txt 2>&1
 	grep -q '^FAIL  lookup_macros' $(CHECK_OUT)/broken_floorplan.txt
 	grep -q '^FAIL  lookup_pins' $(CHECK_OUT)/broken_floorplan.txt
+	for case in reach row; do \
+	  ! ODB=$(LOOKUP_PLACED) CASE=$$case REPORT=$(CHECK_OUT)/spare_far_$$case.txt \
+	    openroad -exit -no_init -no_splash tests/cases/spare_far.tcl > $(CHECK_OUT)/spare_far_$$case.log 2>&1 || exit 1; \
+	done
+	grep -q 'FLW-1104.*region far has a point' $(CHECK_OUT)/spare_far_reach.log
+	grep -q 'FLW-1102.*no free row' $(CHECK_OUT)/spare_far_row.log
 
 check-early: check-place-lookup place-top
 	signoff run signoff/pcl_lookup.toml --early $(LOOKUP_PLACED) -j $(SIGNOFF_CORES) --out $(CHECK_OUT)/lookup-early

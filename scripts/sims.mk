@@ -34,7 +34,9 @@ xcheck:
 # Cells come from the Liberty functions, whose flops update in the NBA region. The kit's UDP flops update in the
 # active region and race the gated clocks once a clock tree sits in front of them. The clock gate has no Liberty
 # function and is modelled by hand. The last part bypasses one flop of partition chain 2 in a copy of the netlist,
-# which must fail both the trace and the shift against the intact chain table.
+# which must fail both the trace and the shift against the intact chain table. A second copy gives a functional
+# flop of chain 2 the spare prefix, and a copy of the database does the same to one flop. The chain check and the
+# place checks' spare test must refuse both, since those flops' pins are not tied.
 SCAN_OUT ?= $(SIMS_OUT)/scan
 SCAN_LOOKUP_DB ?= build/lookup/results/ihp-sg13g2/pcl_lookup/base/3_place.odb
 SCAN_TOP_DB ?= build/top/results/ihp-sg13g2/pcl_top/base/3_place.odb
@@ -81,3 +83,13 @@ scan-shift-run:
 	! vvp -n $(SCAN_OUT)/broken/pcl_lookup.vvp $$(cat $(SCAN_OUT)/pcl_lookup.chains) > $(SCAN_OUT)/broken/shift.log 2>&1
 	grep -q '^FAIL  chain 2 after' $(SCAN_OUT)/broken/shift.log
 	@echo "scan-shift: the netlist with a broken link in chain 2 fails as expected"
+
+	PYTHONPATH=scripts/scan python3 -B tests/cases/spare_prefix.py --top pcl_lookup --chain 2 $(SCAN_OUT)/pcl_lookup.v \
+	  $(SCAN_OUT)/broken/spare_prefix.v
+	! python3 scripts/scan/scan_chains.py --top pcl_lookup --table $(SCAN_OUT)/broken/spare_prefix.chains \
+	  $(SCAN_OUT)/broken/spare_prefix.v > $(SCAN_OUT)/broken/spare_prefix.log 2>&1
+	grep -q '^FAIL  pcl_lookup: spare_.* is named as a spare, but its D is not tied' $(SCAN_OUT)/broken/spare_prefix.log
+	! ODB=$(SCAN_LOOKUP_DB) openroad -exit -no_init -no_splash tests/cases/spare_prefix.tcl \
+	  > $(SCAN_OUT)/broken/spare_prefix_db.log 2>&1
+	grep -q '^FAIL  spare_functional_flop is named as a spare, but its D is not tied' $(SCAN_OUT)/broken/spare_prefix_db.log
+	@echo "scan-shift: the netlist and the database with a functional flop named as a spare fail as expected"

@@ -96,3 +96,29 @@ proc buffer_scan_ports {} {
     utl::info FLW 935 "Scan port [$bterm getName]: buffer $name added beside the pin."
   }
 }
+
+# Spare flops go by their name prefix and stay off the chains. Each must have D, CLK and RESET_B on a tie cell, so
+# that a functional flop cannot leave the scan checks by its name alone. Returns the spare flops and the faults.
+proc spare_flops {} {
+  set spares {}
+  set faults {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]] || ![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
+    lappend spares $inst
+    foreach pin {D CLK RESET_B} {
+      set iterm [$inst findITerm $pin]
+      set tied 0
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other isOutputSignal] && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        lappend faults "[$inst getName] is named as a spare, but its $pin is not tied"
+      }
+    }
+  }
+  return [list $spares $faults]
+}

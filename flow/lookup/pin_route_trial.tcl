@@ -7,6 +7,12 @@ load_design 4_cts.odb 4_cts.sdc
 # routing needs, at the column's final width.
 set block [ord::get_db_block]
 set sram_b [$block findInst u_sram_b.u_macro]
+
+# The spare cells are dont_touch, which would stop their tie nets from being taken out. The trial's database is
+# never written.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
 set kept 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue

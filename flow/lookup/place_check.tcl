@@ -76,6 +76,13 @@ note "scan flops $scan_flops, not stitched $unchained"
 if {$unchained != 0 || $scan_flops == 0} {
   lappend failures "$unchained of $scan_flops scan flops not stitched"
 }
+source flow/common/scan_procs.tcl
+lassign [spare_flops] spares spare_faults
+note "spare flops [llength $spares], not tied [llength $spare_faults]"
+foreach fault $spare_faults {
+  note $fault
+  lappend failures $fault
+}
 
 # CONSTRAINTS
 sta::redirect_string_begin

@@ -3,8 +3,10 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set chain_count 4
 
 # SCAN FLOPS
+# Spare flops stay off the chains.
 set flops {}
 foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   if {[$inst findITerm SCD] ne "NULL" && [$inst findITerm SCE] ne "NULL"} {
     set box [$inst getBBox]
     lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -107,3 +109,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
 # SCAN PORT BUFFERS
 buffer_scan_ports
+
+# SPARE CELLS
+# They follow the stitching, so that no chain meets them, and detailed placement legalizes them.
+source flow/lookup/spare_groups.tcl

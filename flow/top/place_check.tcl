@@ -13,6 +13,8 @@ proc note {line} {
 
 # CELLS AND UTILIZATION
 # Utilization is cell area over the row area, which is the core less the macros and their halos.
+source flow/common/scan_procs.tcl
+lassign [spare_flops] spares spare_faults
 set cells 0
 set cell_area 0.0
 set flops 0
@@ -32,7 +34,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$inst findITerm SCD] ne "NULL"} {
     incr scan_flops
-  } elseif {[string match sg13g2_df* [$master getName]]} {
+  } elseif {[string match sg13g2_df* [$master getName]] && $inst ni $spares} {
     incr flops
   } elseif {[$master getName] eq "sg13g2_slgcp_1"} {
     incr clock_gates
@@ -45,12 +47,16 @@ foreach row [$block getRows] {
 }
 note [format "cells %d, cell area %.0f um2, row area %.0f um2, utilization %.1f%%" \
   $cells $cell_area $row_area [expr {100.0 * $cell_area / $row_area}]]
-note "scan flops $scan_flops, plain flops $flops, clock gates $clock_gates"
+note "scan flops $scan_flops, plain flops $flops, clock gates $clock_gates, spare flops [llength $spares]"
 if {$macros != 6} {
   lappend failures "$macros macros instead of 6"
 }
 if {$flops != 0 || $scan_flops == 0} {
   lappend failures "$flops flops without scan"
+}
+foreach fault $spare_faults {
+  note $fault
+  lappend failures $fault
 }
 
 # PLACEMENT

@@ -12,16 +12,17 @@ proc centre {object} {
 # Chain 4 holds the core clock's flops and chain 5 the APB clock's, so that no chain crosses domains.
 set chains [dict create 4 clk 5 pclk]
 set members [dict create 4 {} 5 {}]
+# Spare flops stay off the chains.
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] ne "NULL"} {
+  if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }
 dict for {chain clock} $chains {
   foreach cell [all_registers -clock $clock -cells] {
     set inst [sta::sta_to_db_inst $cell]
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] ne "NULL" && ![string match spare_* [$inst getName]]} {
       dict lappend members $chain $inst
     }
   }
@@ -191,3 +192,7 @@ dict for {chain flops} $members {
 
 # SCAN PORT BUFFERS
 buffer_scan_ports
+
+# SPARE CELLS
+# They follow the stitching, so that no chain meets them, and detailed placement legalizes them.
+source flow/top/spare_groups.tcl

@@ -7,6 +7,10 @@ FLOP = re.compile(r"sg13g2_sdf")
 ANY_FLOP = re.compile(r"sg13g2_s?df")
 BUFFER = re.compile(r"sg13g2_(buf_|dlygate)")  # hold repair puts delay cells into chains
 INVERTER = re.compile(r"sg13g2_inv_")
+TIE = re.compile(r"sg13g2_tie(lo|hi)$")
+CONSTANT = re.compile(r"1'[bh][01]$")
+SPARE_PREFIX = "spare_"
+SPARE_TIED_PINS = ("D", "CLK", "RESET_B")
 CELL_OUTPUTS = {"Q", "X", "Y", "L_HI", "L_LO", "GCLK", "A_DOUT"}
 
 
@@ -142,12 +146,39 @@ def trace(modules, module_name, chain, cache):
 
 def count_flops(modules, module_name):
     count = 0
-    for cell, _ in modules[module_name].instances.values():
+    for instance, (cell, _) in modules[module_name].instances.items():
         if cell in modules:
             count += count_flops(modules, cell)
-        elif ANY_FLOP.match(cell):
+        elif ANY_FLOP.match(cell) and not instance.startswith(SPARE_PREFIX):
             count += 1
     return count
+
+
+def check_spares(modules, module_name):
+    """Spare flops of a module and those below it, and a fault for each spare pin that is not tied."""
+    module = modules[module_name]
+    table = driver_table(module, modules)
+    spares = []
+    faults = []
+    for instance, (cell, connections) in module.instances.items():
+        if cell in modules:
+            inner, inner_faults = check_spares(modules, cell)
+            spares += [f"{instance}/{flop}" for flop in inner]
+            faults += [f"{instance}/{fault}" for fault in inner_faults]
+            continue
+        if not ANY_FLOP.match(cell) or not instance.startswith(SPARE_PREFIX):
+            continue
+        spares.append(instance)
+        for pin in SPARE_TIED_PINS:
+            net = clean(connections.get(pin, ""))
+            while net in module.aliases:
+                net = module.aliases[net]
+            if CONSTANT.match(net):
+                continue
+            driver = table.get(net)
+            if driver is None or not TIE.match(module.instances[driver[0]][0]):
+                faults.append(f"{instance} is named as a spare, but its {pin} is not tied ({net or 'open'})")
+    return spares, faults
 
 
 def main():
@@ -158,6 +189,16 @@ def main():
     arguments = parser.parse_args()
 
     modules = parse(arguments.netlists)
+
+    # Spare flops stand outside the chains. Each must have its data, clock and reset on a tie cell or a constant,
+    # so that a functional flop cannot leave the count by its name alone.
+    spares, faults = check_spares(modules, arguments.top)
+    if faults:
+        for fault in faults:
+            print(f"FAIL  {arguments.top}: {fault}")
+        sys.exit(1)
+    print(f"{arguments.top}: {len(spares)} spare flops, all tied")
+
     chains = modules[arguments.top].widths["scan_out"]
     cache = {}
     plusargs = [f"+chains={chains}"]
