@@ -61,8 +61,8 @@ targets:
 # NEGATIVE RUNS
 # Each check runs once on an input with a planted fault and must fail on it: a partition with 10,000 extra flops,
 # a top with u_lookup3 moved 60 um east and a taller die, zero clock bars, two 6 um TopMetal2 lines 3 um apart
-# over 60 um, a gate joined to a Metal2 plate of 500 times its area, and a mode SDC with a clock-path slew limit
-# that the tree cannot meet or that cannot be read.
+# over 60 um, a gate joined to a Metal2 plate of 500 times its area, a top input pin without its diode, and a
+# mode SDC with a clock-path slew limit that the tree cannot meet or that cannot be read.
 TARGETS_NEGATIVE = $(TARGETS_OUT)/negative
 
 targets-negative:
@@ -96,7 +96,12 @@ targets-negative:
 	GDS=$(TARGETS_NEGATIVE)/antenna.gds $(TARGETS_PYTHON) tests/cases/antenna_sample.py
 	! GDS=$(TARGETS_NEGATIVE)/antenna.gds TOP_CELL=antenna_sample WORK=$(TARGETS_NEGATIVE)/antenna \
 	  $(TARGETS_PYTHON) scripts/targets/crossing_antenna.py > $(TARGETS_NEGATIVE)/antenna.log 2>&1
-	grep -E '^FAIL  top_crossing_antenna +1 over, 0 standing' $(TARGETS_NEGATIVE)/antenna.log
+	grep -E '^FAIL  top_crossing_antenna +1 over ' $(TARGETS_NEGATIVE)/antenna.log
+	grep -E '^ +over: Ant.b_Metal2 in antenna_sample, ratio 5[0-9]{2}\.' $(TARGETS_NEGATIVE)/antenna.log
+
+	! SAMPLE_DIR=$(TARGETS_NEGATIVE) $(TARGETS_OPENROAD) tests/cases/pin_diode_sample.tcl \
+	  > $(TARGETS_NEGATIVE)/pin_diode.log 2>&1
+	grep -E 'FLW-0957.* 1 of 2 input pins have no diode on their net: uncovered$$' $(TARGETS_NEGATIVE)/pin_diode.log
 
 	{ cat flow/lookup/func.sdc; echo 'set_max_transition -clock_path 0.01 [all_clocks]'; } > $(TARGETS_NEGATIVE)/func.sdc
 	! LEVEL=lookup MODE=func CORNER=slow MODE_SDC=$(TARGETS_NEGATIVE)/func.sdc ODB=$(TARGETS_LOOKUP_ODB) \

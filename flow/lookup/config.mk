@@ -71,6 +71,7 @@ export MAX_ROUTING_LAYER = Metal5
 export PRE_GLOBAL_ROUTE_TCL = $(LOOKUP_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(LOOKUP_DIR)/post_global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(LOOKUP_DIR)/detail_route.tcl
+export POST_DETAIL_ROUTE_TCL = flow/common/antenna_margin.tcl
 
 # FILL
 # Decap cells added after detailed routing break Metal1 rules, so fill uses the plain filler cells only. The wide

@@ -7,12 +7,12 @@ export LOOKUP_VERILOG
 
 # INPUTS BY STAGE
 LOOKUP_SYNTH_INPUTS = $(LOOKUP_VERILOG) $(LOOKUP_CONFIG) flow/lookup/func.sdc flow/lookup/budgets.tcl flow/common/orfs.mk flow/lookup/lookup.mk
-LOOKUP_PLACE_INPUTS = $(LOOKUP_SYNTH_INPUTS) flow/common/tracks.tcl flow/common/scan_procs.tcl \
+LOOKUP_PLACE_INPUTS = $(LOOKUP_SYNTH_INPUTS) flow/common/tracks.tcl flow/common/scan_procs.tcl flow/common/spare_cells.tcl \
   $(addprefix flow/lookup/,fastroute.tcl floorplan.tcl tapcell.tcl scan_replace.tcl pdn.tcl grid_check.tcl bus_ports.tcl \
-  sram_b_pins.tcl scan_stitch.tcl detail_place.tcl)
+  sram_b_pins.tcl scan_stitch.tcl spare_groups.tcl detail_place.tcl)
 LOOKUP_CHECK_INPUTS = $(LOOKUP_PLACE_INPUTS) flow/lookup/route_layers.tcl flow/lookup/input_diodes.tcl flow/lookup/place_check.tcl
 LOOKUP_CTS_INPUTS = $(LOOKUP_PLACE_INPUTS) flow/lookup/cts.tcl
-LOOKUP_ROUTE_INPUTS = $(LOOKUP_CTS_INPUTS) flow/lookup/route_layers.tcl flow/lookup/input_diodes.tcl flow/lookup/post_global_route.tcl flow/lookup/detail_route.tcl
+LOOKUP_ROUTE_INPUTS = $(LOOKUP_CTS_INPUTS) flow/lookup/route_layers.tcl flow/lookup/input_diodes.tcl flow/lookup/post_global_route.tcl flow/lookup/detail_route.tcl flow/common/antenna_margin.tcl
 
 LOOKUP_SYNTH_STAMP := $(LOOKUP_STAMPS)/synth-$(call content_hash,$(LOOKUP_SYNTH_INPUTS),$(LOOKUP_VERILOG))
 LOOKUP_PLACE_STAMP := $(LOOKUP_STAMPS)/place-$(call content_hash,$(LOOKUP_PLACE_INPUTS),$(LOOKUP_VERILOG))
@@ -86,7 +86,8 @@ $(LOOKUP_VIEWS_STAMP): | $(LOOKUP_PLACE_STAMP)
 # read them. The folder links the final database, constraints and parasitics in place of a results folder.
 LOOKUP_FINAL_VIEWS = $(LOOKUP_WORK)/final-views
 LOOKUP_FINAL_RESULTS = $(LOOKUP_WORK)/results/ihp-sg13g2/pcl_lookup/base
-LOOKUP_FINAL_VIEWS_STAMP := $(LOOKUP_STAMPS)/final-views-$(call content_hash,$(LOOKUP_ROUTE_INPUTS),$(LOOKUP_VERILOG))
+LOOKUP_FINAL_VIEWS_STAMP := $(LOOKUP_STAMPS)/final-views-$(call content_hash,$(LOOKUP_ROUTE_INPUTS) flow/views/antenna_lef.py \
+  flow/views/early_model.tcl flow/views/early_lookup.tcl,$(LOOKUP_VERILOG))
 
 .PHONY: final-views-lookup
 final-views-lookup: $(LOOKUP_FINAL_VIEWS_STAMP)
@@ -102,7 +103,17 @@ $(LOOKUP_FINAL_VIEWS_STAMP): | $(LOOKUP_ROUTE_STAMP)
 	  $(call LOOKUP_ORFS,do-generate_abstract ABSTRACT_SOURCE=6_final CORNERS=$$corner \
 	    RESULTS_DIR=$(abspath $(LOOKUP_FINAL_VIEWS)) LOG_DIR=$(abspath $(LOOKUP_FINAL_VIEWS))/logs/$$corner) || exit 1; \
 	done
-	for view in pcl_lookup.lef pcl_lookup_fast.lib pcl_lookup_typ.lib pcl_lookup_slow.lib; do \
+	# write_abstract_lef gives the pins no antenna figures, so they are traced from the routed database.
+	openroad -python -exit flow/views/antenna_lef.py $(LOOKUP_FINAL_RESULTS)/6_final.odb \
+	  $(LOOKUP_FINAL_VIEWS)/pcl_lookup.lef $(LOOKUP_FINAL_VIEWS)/pcl_lookup_antenna.txt
+	# The early views take each clock-to-output arc's minimum path, in one session a corner like the late ones.
+	for corner in fast typ slow; do \
+	  $(call LOOKUP_ORFS,run RUN_SCRIPT=flow/views/early_lookup.tcl RUN_LOG_NAME_STEM=early_model CORNERS=$$corner \
+	    EARLY_RULES=$(VIEWS_RULES) RESULTS_DIR=$(abspath $(LOOKUP_FINAL_VIEWS)) \
+	    LOG_DIR=$(abspath $(LOOKUP_FINAL_VIEWS))/logs/$$corner) || exit 1; \
+	done
+	for view in pcl_lookup.lef pcl_lookup_fast.lib pcl_lookup_typ.lib pcl_lookup_slow.lib \
+	  pcl_lookup_fast_early.lib pcl_lookup_typ_early.lib pcl_lookup_slow_early.lib; do \
 	  test -s $(LOOKUP_FINAL_VIEWS)/$$view || { echo "missing view $$view"; exit 1; }; \
 	done
 	touch $@

@@ -14,9 +14,12 @@ set ::SIGNOFF_MODE 1
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 
-# The partitions' early delays are scaled down to their flat figures for the hold repairs, as in cts.tcl. The
-# derate stays when the shift constraints are read.
-set_timing_derate -early -cell_delay [expr {0.95 * 0.88}] [get_cells -filter "ref_name == pcl_lookup" *]
+# The partitions' early views are the minimum libraries, as in cts.tcl. The constraints have timed the clock
+# tree already, so the delays are found again.
+foreach corner $::env(CORNERS) {
+  read_liberty -corner $corner -min $::env(TOP_LOOKUP_VIEWS)/pcl_lookup_${corner}_early.lib
+}
+sta::delays_invalid
 
 # PARASITICS
 # The route's own extraction. Extracting again in this session rewrites the wires in a form that the detailed
@@ -52,19 +55,35 @@ foreach net [$block getNets] {
 # below Metal5 and to the diode only above it, was itself what broke the rule on Metal4. For each gate over the
 # rule, diodes more than 20 um from every gate of its net are removed, and a new one goes on the nearest free
 # site within reach.
-proc antenna_gates {report_file} {
-  set gates {}
+# Gates above 90% of a cumulative limit are mended too. The kit's deck read up to 2% more than the router's
+# checker (hold5395 at 197.0 of 200 read 200.9 on the layout). A gate comes back with its resize flag set only
+# when it is over the rule in a round that resizes. A partition's pins are left to the router's repair, since
+# the diode would go beside the partition's origin.
+proc antenna_gates {report_file {resize 0}} {
+  set block [ord::get_db_block]
+  set gates [dict create]
   set pin ""
+  set ratio 0
   set report [open $report_file]
   while {[gets $report line] >= 0} {
     if {[regexp {^\s*Pin:\s+(\S+)/([^/\s]+)\s} $line -> inst_name mterm_name]} {
-      set pin [list $inst_name $mterm_name]
-    } elseif {[string match *VIOLATED* $line] && $pin ne "" && $pin ni $gates} {
-      lappend gates $pin
+      if {[$block findInst $inst_name] eq "NULL"} {
+        set inst_name [string map {\\ {}} $inst_name]
+      }
+      set inst [$block findInst $inst_name]
+      set pin [expr {$inst ne "NULL" && [[$inst getMaster] isBlock] ? "" : [list $inst_name $mterm_name]}]
+    } elseif {[regexp {^\s*Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} {
+    } elseif {$pin ne "" && ([string match *VIOLATED* $line] ||
+        ([regexp {^\s*Required ratio:\s+([0-9.]+) \(Cumulative area\)} $line -> limit] && $limit > 0 &&
+        $ratio > 0.9 * $limit))} {
+      set flag [expr {$resize && [string match *VIOLATED* $line]}]
+      if {![dict exists $gates $pin] || $flag} {
+        dict set gates $pin $flag
+      }
     }
   }
   close $report
-  return $gates
+  return [lmap {pin flag} $gates { list {*}$pin $flag }]
 }
 
 proc free_spot {inst width} {
@@ -159,7 +178,8 @@ proc mend_antenna {inst_name mterm_name {resize 0}} {
         set far 0
       }
     }
-    if {$far} {
+    # The input pin diodes of antenna.tcl stay beside their pins.
+    if {$far && ![string match *_pin_diode [$diode getName]]} {
       utl::info FLW 989 "ECO: diode [$diode getName] removed from [$net getName], over 20 um from its gates."
       odb::dbInst_destroy $diode
     }
@@ -182,7 +202,7 @@ proc mend_antenna {inst_name mterm_name {resize 0}} {
   return [$net getName]
 }
 
-check_antennas -report_file $::env(REPORTS_DIR)/eco_start_antennas.log
+check_antennas -verbose -report_file $::env(REPORTS_DIR)/eco_start_antennas.log
 set start_antenna_gates [antenna_gates $::env(REPORTS_DIR)/eco_start_antennas.log]
 
 global_route -start_incremental
@@ -355,15 +375,15 @@ global_route -end_incremental -allow_congestion
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
-# Rerouted nets can break the antenna rule again. Those gates are mended in the same way, a buffer among them is
-# also resized, and only their nets are routed once more. The router's own repair_antennas took 12 minutes a
+# Rerouted nets can break the antenna rule again. Those gates are mended in the same way, a buffer among them
+# that is over the rule is also resized, and only their nets are routed once more. The router's own repair_antennas took 12 minutes a
 # round on the top and left more nets over the rule than it began with (7 to 11).
-check_antennas -report_file $::env(REPORTS_DIR)/eco_route_antennas.log
-set route_antenna_gates [antenna_gates $::env(REPORTS_DIR)/eco_route_antennas.log]
+check_antennas -verbose -report_file $::env(REPORTS_DIR)/eco_route_antennas.log
+set route_antenna_gates [antenna_gates $::env(REPORTS_DIR)/eco_route_antennas.log 1]
 if {[llength $route_antenna_gates]} {
   global_route -start_incremental
   set first_diode [llength $::eco_diodes]
-  set mended_nets [lsort -unique [lmap gate $route_antenna_gates { mend_antenna {*}$gate 1 }]]
+  set mended_nets [lsort -unique [lmap gate $route_antenna_gates { mend_antenna {*}$gate }]]
   set new_cells [concat [lrange $::eco_diodes $first_diode end] $::eco_resized]
   foreach name $::eco_resized {
     foreach iterm [[$block findInst $name] getITerms] {

@@ -12,9 +12,10 @@ export TOP_VERILOG TOP_LOOKUP_VIEWS TOP_LOOKUP_LEF
 # INPUTS BY STAGE
 TOP_SYNTH_INPUTS = $(TOP_VERILOG) $(TOP_CONFIG) $(LOOKUP_CONFIG) flow/top/func.sdc flow/common/orfs.mk flow/top/top.mk flow/top/partition_abstract.py \
   $(addprefix $(TOP_LOOKUP_VIEWS)/,pcl_lookup.lef pcl_lookup_slow.lib pcl_lookup_fast.lib pcl_lookup_typ.lib)
-TOP_PLACE_INPUTS = $(TOP_SYNTH_INPUTS) flow/common/tracks.tcl flow/common/scan_procs.tcl flow/lookup/scan_replace.tcl \
-  $(addprefix flow/top/,fastroute.tcl floorplan.tcl tapcell.tcl pdn.tcl scan_stitch.tcl detail_place.tcl place_check.tcl \
-  place_image.tcl parasitics.tcl)
+TOP_PLACE_INPUTS = $(TOP_SYNTH_INPUTS) flow/common/tracks.tcl flow/common/scan_procs.tcl flow/common/spare_cells.tcl \
+  flow/lookup/scan_replace.tcl \
+  $(addprefix flow/top/,fastroute.tcl floorplan.tcl tapcell.tcl pdn.tcl scan_stitch.tcl spare_groups.tcl detail_place.tcl \
+  place_check.tcl place_image.tcl parasitics.tcl)
 
 TOP_SYNTH_STAMP := $(TOP_STAMPS)/synth-$(call content_hash,$(TOP_SYNTH_INPUTS),$(TOP_VERILOG) $(TOP_LOOKUP_VIEWS))
 TOP_PLACE_STAMP := $(TOP_STAMPS)/place-$(call content_hash,$(TOP_PLACE_INPUTS),$(TOP_VERILOG) $(TOP_LOOKUP_VIEWS))
@@ -67,13 +68,14 @@ TOP_FINAL_STAMPS = $(TOP_FINAL_WORK)/stamps
 TOP_FINAL_RESULTS = $(TOP_FINAL_WORK)/results/ihp-sg13g2/pcl_top/base
 TOP_FINAL_VIEWS = build/lookup/final-views
 TOP_FINAL_GDS = build/lookup/results/ihp-sg13g2/pcl_lookup/base/6_final.gds
-TOP_FINAL_VIEW_FILES = $(addprefix $(TOP_FINAL_VIEWS)/,pcl_lookup.lef pcl_lookup_slow.lib pcl_lookup_fast.lib pcl_lookup_typ.lib)
+TOP_FINAL_VIEW_FILES = $(addprefix $(TOP_FINAL_VIEWS)/,pcl_lookup.lef pcl_lookup_slow.lib pcl_lookup_fast.lib pcl_lookup_typ.lib \
+  pcl_lookup_slow_early.lib pcl_lookup_fast_early.lib)
 
 TOP_FINAL_SYNTH_INPUTS = $(filter-out $(TOP_LOOKUP_VIEWS)/%,$(TOP_SYNTH_INPUTS)) $(TOP_FINAL_VIEW_FILES)
 TOP_FINAL_PLACE_INPUTS = $(filter-out $(TOP_LOOKUP_VIEWS)/%,$(TOP_PLACE_INPUTS)) $(TOP_FINAL_VIEW_FILES)
 TOP_FINAL_CTS_INPUTS = $(TOP_FINAL_PLACE_INPUTS) $(addprefix flow/top/,cts.tcl pre_cts.tcl strip_clock.tcl stock_calls.tcl)
 TOP_FINAL_ROUTE_INPUTS = $(TOP_FINAL_CTS_INPUTS) $(TOP_FINAL_GDS) \
-  $(addprefix flow/top/,antenna.tcl post_global_route.tcl route_image.tcl)
+  $(addprefix flow/top/,antenna.tcl pin_diode_check.tcl post_global_route.tcl route_image.tcl)
 
 TOP_FINAL_SYNTH_STAMP := $(TOP_FINAL_STAMPS)/synth-$(call content_hash,$(TOP_FINAL_SYNTH_INPUTS),$(TOP_VERILOG) $(TOP_FINAL_VIEWS))
 TOP_FINAL_PLACE_STAMP := $(TOP_FINAL_STAMPS)/place-$(call content_hash,$(TOP_FINAL_PLACE_INPUTS),$(TOP_VERILOG) $(TOP_FINAL_VIEWS))

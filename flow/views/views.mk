@@ -26,6 +26,7 @@ views_top_libs = $(VIEWS_STDCELL)_$(VIEWS_CORNER_$(1)).lib \
 VIEWS_INPUTS = $(addprefix $(VIEWS_TOP_RESULTS)/,6_final.odb 6_final.gds 6_final.v) \
   $(addprefix $(VIEWS_LOOKUP_RESULTS)/,6_final.odb 6_final.gds 6_final.v) \
   $(addprefix $(VIEWS_LOOKUP_VIEWS)/,pcl_lookup.lef pcl_lookup_slow.lib pcl_lookup_typ.lib pcl_lookup_fast.lib) \
+  $(addprefix $(VIEWS_LOOKUP_VIEWS)/,pcl_lookup_slow_early.lib pcl_lookup_typ_early.lib pcl_lookup_fast_early.lib) \
   $(VIEWS_RULES) flow/top/func.sdc flow/top/shift.sdc flow/lookup/func.sdc flow/lookup/shift.sdc
 
 .PHONY: views views-run views-negative
@@ -48,6 +49,8 @@ views-run:
 	  sed '1s/^library (pcl_lookup)/library (pcl_lookup_'$$corner')/' $(VIEWS_LOOKUP_VIEWS)/pcl_lookup_$$corner.lib \
 	    > $(VIEWS_OUT)/pcl_lookup_$$corner.lib || exit 1; \
 	  grep -q '^library (pcl_lookup_'$$corner')' $(VIEWS_OUT)/pcl_lookup_$$corner.lib || exit 1; \
+	  cp $(VIEWS_LOOKUP_VIEWS)/pcl_lookup_$${corner}_early.lib $(VIEWS_OUT)/ || exit 1; \
+	  grep -q '^library (pcl_lookup_'$$corner'_early)' $(VIEWS_OUT)/pcl_lookup_$${corner}_early.lib || exit 1; \
 	done
 
 	$(foreach corner,$(VIEWS_CORNERS), \
@@ -58,8 +61,14 @@ views-run:
 	$(foreach corner,$(VIEWS_CORNERS), \
 	  VIEWS_LEVEL=pcl_top VIEWS_CORNER=$(corner) VIEWS_OUT=$(VIEWS_OUT) VIEWS_RULES=$(VIEWS_RULES) VIEWS_MODEL=1 \
 	  VIEWS_ODB=$(VIEWS_TOP_RESULTS)/6_final.odb VIEWS_LIBS="$(call views_top_libs,$(corner))" VIEWS_SDC=flow/top/func.sdc \
+	  VIEWS_MIN_LIBS=$(VIEWS_LOOKUP_VIEWS)/pcl_lookup_$(corner)_early.lib \
 	  $(VIEWS_OPENROAD) flow/views/write_views.tcl > $(VIEWS_OUT)/logs/pcl_top_$(corner).log 2>&1 \
 	  || { tail -n 20 $(VIEWS_OUT)/logs/pcl_top_$(corner).log; exit 1; };)
+	# Both abstracts get their pins' antenna figures from the databases that they describe.
+	openroad -python -exit flow/views/antenna_lef.py $(VIEWS_TOP_RESULTS)/6_final.odb $(VIEWS_OUT)/pcl_top.lef \
+	  $(VIEWS_OUT)/logs/pcl_top_antenna.txt
+	openroad -python -exit flow/views/antenna_lef.py $(VIEWS_LOOKUP_RESULTS)/6_final.odb $(VIEWS_OUT)/pcl_lookup.lef \
+	  $(VIEWS_OUT)/logs/pcl_lookup_antenna.txt
 
 	$(foreach level,lookup top,$(foreach mode,func shift, \
 	  VIEWS_LEVEL=pcl_$(level) VIEWS_MODE=$(mode) VIEWS_OUT=$(VIEWS_OUT) VIEWS_SDC=flow/$(level)/$(mode).sdc \
@@ -81,3 +90,13 @@ views-negative:
 	grep -q '^views: missing input $(VIEWS_NEGATIVE)/no-top/6_final.odb' $(VIEWS_NEGATIVE)/views.log
 	test ! -e $(VIEWS_NEGATIVE)/views
 	@echo "views-negative: make views stops on a missing database as expected"
+
+	SAMPLE_DIR=$(VIEWS_NEGATIVE) openroad -exit -no_init -no_splash tests/cases/antenna_lef_sample.tcl \
+	  > $(VIEWS_NEGATIVE)/antenna_lef_sample.log 2>&1
+	! openroad -python -exit flow/views/antenna_lef.py $(VIEWS_NEGATIVE)/antenna_lef_sample.odb \
+	  $(VIEWS_NEGATIVE)/antenna_lef_sample.lef $(VIEWS_NEGATIVE)/antenna_lef_sample.txt > $(VIEWS_NEGATIVE)/antenna_lef.log 2>&1
+	grep -q '^antenna_lef: error: short: terminal short_buffer/A is not joined' $(VIEWS_NEGATIVE)/antenna_lef.log
+	grep -q '^antenna_lef: error: unrouted: net unrouted has no routed wire' $(VIEWS_NEGATIVE)/antenna_lef.log
+	grep -q '^antenna_lef: error: detached: the pin shape touches no wire' $(VIEWS_NEGATIVE)/antenna_lef.log
+	! grep -q ANTENNA $(VIEWS_NEGATIVE)/antenna_lef_sample.lef
+	@echo "views-negative: the antenna figures stop on three pins that the wire does not join"

@@ -52,8 +52,8 @@ if not os.path.isfile(report):
     sys.exit(f"klayout wrote no report {report}")
 
 # MARKERS
-# Ant.b sums the metal ratios from Metal1 up to its layer. A marker of Ant.b up to 220 stands, as the stricter
-# copy's own guidance allows against the limit of 200, and is listed. Any other marker fails.
+# Ant.b sums the metal ratios from Metal1 up to its layer. The deck marks only gates over its limits (200 for
+# Ant.b), so every marker fails.
 root = ElementTree.parse(report).getroot()
 if root.find("categories") is None or root.find("items") is None:
     sys.exit(f"{report} has no categories or items section")
@@ -62,7 +62,6 @@ if not rules:
     sys.exit(f"{report} lists no rule")
 metals = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 ratio_names = ["m1_ratio", "m2_ratio", "m3_ratio", "m4_ratio", "m5_ratio", "tm1_ratio", "tm2_ratio"]
-standing_limit = 220.0
 gates = {}
 for item in root.find("items").findall("item"):
     rule = (item.findtext("category") or "").strip("'")
@@ -83,16 +82,12 @@ for item in root.find("items").findall("item"):
     worst = gates.get(key)
     if worst is None or ratio is None or (worst[1] is not None and ratio > worst[1]):
         gates[key] = (rule, ratio)
-failing = {key: value for key, value in gates.items() if value[1] is None or value[1] > standing_limit}
-standing = {key: value for key, value in gates.items() if key not in failing}
 
 # VERDICT
-figure = (f"{len(failing)} over, {len(standing)} standing up to {standing_limit:g} "
-          f"(transistor gates, {len(rules)} rules, top cell {top_cell})")
-bar = "no gate over the kit's antenna rules on the assembled layout, Ant.b up to 220 stands"
-print(f"{'PASS' if not failing else 'FAIL':5} {name:32}  {figure:60}  {bar}")
-for label, group in (("over", failing), ("standing", standing)):
-    for (cell, shape), (rule, ratio) in sorted(group.items())[:shown]:
-        text = f"ratio {ratio:.1f}" if ratio is not None else "no ratio"
-        print(f"      {label}: {rule} in {cell}, {text}, gate {shape}")
-sys.exit(1 if failing else 0)
+figure = f"{len(gates)} over (transistor gates, {len(rules)} rules, top cell {top_cell})"
+bar = "no gate over the kit's antenna rules on the assembled layout"
+print(f"{'PASS' if not gates else 'FAIL':5} {name:32}  {figure:60}  {bar}")
+for (cell, shape), (rule, ratio) in sorted(gates.items())[:shown]:
+    text = f"ratio {ratio:.1f}" if ratio is not None else "no ratio"
+    print(f"      over: {rule} in {cell}, {text}, gate {shape}")
+sys.exit(1 if gates else 0)
