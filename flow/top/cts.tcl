@@ -359,19 +359,17 @@ foreach pin [get_pins {u_lookup*/clk u_resolve.u_*_ram.u_macro/A_CLK}] {
 set_clock_uncertainty -hold 0.5 [get_pins u_resolve.u_*_ram.u_macro/A_CLK]
 
 # PARTITION HOLD
-# A partition's view carries one table for each arc, the late one, taken with the partition's clock pin driven as
-# in its own constraints. Driven from the buffer beside the pin, its outputs reach the top up to 10% sooner than
-# the view says (clk to pbw_out_ctrl[22] of u_lookup3 2.02 ns in the view, 1.82 ns flat, at the slow corner).
-# Its early delays are scaled by 0.88 for this repair, which leaves about 0.04 ns on that path, and the
-# constraints are then read again as written.
-set partitions [get_cells -filter "ref_name == pcl_lookup" *]
-set_timing_derate -early -cell_delay [expr {0.95 * 0.88}] $partitions
+# The partition's late view gives every clock-to-output arc its maximum path. Its early view gives the minimum
+# path of each, and it is read as the minimum library of each corner. The session has timed the design before,
+# so the delays are found again.
+foreach corner $::env(CORNERS) {
+  read_liberty -corner $corner -min $::env(TOP_LOOKUP_VIEWS)/pcl_lookup_${corner}_early.lib
+}
+sta::delays_invalid
 
 # REPAIR
 # The west strip's 289 bus bits take about two hold buffers each at the fast corner, more than the default limit
 # of 20% of the instances allows (RSZ-0060), so the limit is raised.
 repair_timing_helper -max_buffer_percent 50
-unset_timing_derate
-source $::env(TOP_SDC)
 detailed_placement
 check_placement -verbose

@@ -34,7 +34,9 @@ made = {
 }
 for corner in ("slow", "typ", "fast"):
     made[f"pcl_top_{corner}.lib"] = ("write_timing_model", f"make views, {corner} session")
+    made[f"pcl_top_{corner}_early.lib"] = ("flow/views/early_model.tcl", f"make views, {corner} session")
     made[f"pcl_lookup_{corner}.lib"] = (f"{places['pcl_lookup_views']}/pcl_lookup_{corner}.lib, library renamed", views_run)
+    made[f"pcl_lookup_{corner}_early.lib"] = (f"{places['pcl_lookup_views']}/pcl_lookup_{corner}_early.lib", views_run)
     for level in ("pcl_top", "pcl_lookup"):
         made[f"{level}_{corner}.spef"] = ("extract_parasitics", f"make views, {corner} session")
 for level, source in (("pcl_top", "flow/top"), ("pcl_lookup", "flow/lookup")):
@@ -48,6 +50,9 @@ if git("status", "--porcelain", "--untracked-files=no"):
 lines = [
     "# Hand-off views of pcl_top and pcl_lookup, written by make views (flow/views/manifest.py).",
     f"# commit {commit}",
+    "# LEVEL_CORNER.lib gives the setup and hold checks and the late (maximum path) clock-to-output delays, for",
+    "# setup. LEVEL_CORNER_early.lib gives the same checks and the early (minimum path) clock-to-output delays, for",
+    "# hold, and is read as the minimum library of its corner.",
     "# file  bytes  sha1  source  run",
 ]
 for name in sorted(made):

@@ -6,6 +6,12 @@ read_db $::env(VIEWS_ODB)
 foreach lib $::env(VIEWS_LIBS) {
   read_liberty $lib
 }
+# The partition's early view times the minimum paths through it.
+if {[info exists ::env(VIEWS_MIN_LIBS)]} {
+  foreach lib $::env(VIEWS_MIN_LIBS) {
+    read_liberty -min $lib
+  }
+}
 
 # PARASITICS
 # The kit's extraction rules give nominal wires. The slow and fast files take 12% more and less capacitance, as
@@ -31,6 +37,13 @@ set ::SIGNOFF_MODE func
 source $::env(VIEWS_SDC)
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
+
+# EARLY MODEL
+# write_timing_model gives each clock-to-output arc its maximum path whatever the derates, so a second model
+# with early derates is the late one again. The early view is measured from the minimum paths instead.
+source [file join [file dirname [info script]] early_model.tcl]
+early_model::write_early $out/${level}_$corner.lib $out/${level}_${corner}_early.lib ${level}_${corner}_early \
+  $out/${level}_$corner.spef
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
