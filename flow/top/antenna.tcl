@@ -66,3 +66,6 @@ detailed_placement
 check_placement -verbose
 
 source [file join [file dirname [info script]] pin_diode_check.tcl]
+
+# TABLE EDGES
+source [file join [file dirname [info script]] sram_edges.tcl]

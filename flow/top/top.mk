@@ -75,7 +75,7 @@ TOP_FINAL_SYNTH_INPUTS = $(filter-out $(TOP_LOOKUP_VIEWS)/%,$(TOP_SYNTH_INPUTS))
 TOP_FINAL_PLACE_INPUTS = $(filter-out $(TOP_LOOKUP_VIEWS)/%,$(TOP_PLACE_INPUTS)) $(TOP_FINAL_VIEW_FILES)
 TOP_FINAL_CTS_INPUTS = $(TOP_FINAL_PLACE_INPUTS) $(addprefix flow/top/,cts.tcl pre_cts.tcl strip_clock.tcl stock_calls.tcl)
 TOP_FINAL_ROUTE_INPUTS = $(TOP_FINAL_CTS_INPUTS) $(TOP_FINAL_GDS) \
-  $(addprefix flow/top/,antenna.tcl pin_diode_check.tcl post_global_route.tcl route_image.tcl)
+  $(addprefix flow/top/,antenna.tcl pin_diode_check.tcl sram_edges.tcl post_global_route.tcl route_image.tcl)
 
 TOP_FINAL_SYNTH_STAMP := $(TOP_FINAL_STAMPS)/synth-$(call content_hash,$(TOP_FINAL_SYNTH_INPUTS),$(TOP_VERILOG) $(TOP_FINAL_VIEWS))
 TOP_FINAL_PLACE_STAMP := $(TOP_FINAL_STAMPS)/place-$(call content_hash,$(TOP_FINAL_PLACE_INPUTS),$(TOP_VERILOG) $(TOP_FINAL_VIEWS))
