@@ -5,6 +5,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(ECO_START)
 set block [ord::get_db_block]
 source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] sram_edges.tcl]
 source $::env(LAYER_PARASITICS_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 remove_fillers
@@ -317,6 +318,39 @@ dict for {net_name partition} $crossing_nets {
   }
 }
 
+# NETS LEFT WITH A VIOLATION
+# The detailed route stage's antenna repair routes its nets globally again without the table edge settings, and
+# a net across the final table went back to a drop in an edge row, shorted to the supply straps. Every signal
+# net in the route's violation report is routed again here, globally and in detail.
+set violation_nets {}
+set report [open $::env(ECO_ROUTE_DRC)]
+while {[gets $report line] >= 0} {
+  foreach {- net_name} [regexp -all -inline {net:(\S+)} $line] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $net_name]]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 961 "ECO: net $net_name of the route's violation report is not in the database."
+    }
+    if {![$net isSpecial]} {
+      dict set violation_nets [$net getName] 1
+    }
+  }
+}
+close $report
+foreach net_name [dict keys $violation_nets] {
+  set net [$block findNet $net_name]
+  set iterm [lsearch -inline -not [lmap other [$net getITerms] {
+    expr {[[$other getInst] isDoNotTouch] ? "" : $other}
+  }] {}]
+  if {$iterm ne "" && ![$net isDoNotTouch]} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+utl::info FLW 962 "ECO: [dict size $violation_nets] nets of the route's violation report to route again."
+
 foreach gate $start_antenna_gates {
   mend_antenna {*}$gate
 }
@@ -348,7 +382,7 @@ check_placement -verbose
 
 # ROUTING
 # A net whose pins changed, or that reaches a new or moved cell, loses its wires and is routed again.
-set touched {}
+set touched $violation_nets
 foreach name $moved_cells {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
@@ -375,12 +409,15 @@ global_route -end_incremental -allow_congestion
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
-# Rerouted nets can break the antenna rule again. Those gates are mended in the same way, a buffer among them
-# that is over the rule is also resized, and only their nets are routed once more. The router's own repair_antennas took 12 minutes a
-# round on the top and left more nets over the rule than it began with (7 to 11).
+# Rerouted nets can break the antenna rule again. Those gates are mended in the same way, a buffer among them that is
+# over the rule is also resized, and only their nets are routed once more. The router's own repair_antennas took 12
+# minutes a round on the top and left more nets over the rule than it began with (7 to 11). A round can break the rule
+# on a net that it routes (place4037/A at 215.1 after the first), so rounds go on while a gate is over the rule, three
+# at most, and the later ones mend only such gates.
 check_antennas -verbose -report_file $::env(REPORTS_DIR)/eco_route_antennas.log
 set route_antenna_gates [antenna_gates $::env(REPORTS_DIR)/eco_route_antennas.log 1]
-if {[llength $route_antenna_gates]} {
+set antenna_round 1
+while {[llength $route_antenna_gates] && $antenna_round <= 3} {
   global_route -start_incremental
   set first_diode [llength $::eco_diodes]
   set mended_nets [lsort -unique [lmap gate $route_antenna_gates { mend_antenna {*}$gate }]]
@@ -413,6 +450,11 @@ if {[llength $route_antenna_gates]} {
   }
   global_route -end_incremental -allow_congestion
   detailed_route {*}$route_args
+
+  incr antenna_round
+  check_antennas -verbose -report_file $::env(REPORTS_DIR)/eco_route_antennas_$antenna_round.log
+  set route_antenna_gates [lsearch -all -inline -index 2 \
+    [antenna_gates $::env(REPORTS_DIR)/eco_route_antennas_$antenna_round.log 1] 1]
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
