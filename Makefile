@@ -70,9 +70,26 @@ signoff: route-lookup final-views-lookup route-top eco-top check-floorplan
 	$(MAKE) --no-print-directory scan-shift-final || failed=1; \
 	$(MAKE) --no-print-directory views-run || failed=1; \
 	$(MAKE) --no-print-directory flat-timing || failed=1; \
+	$(MAKE) --no-print-directory view-check-judged || failed=1; \
 	$(MAKE) --no-print-directory targets || failed=1; \
-	$(MAKE) --no-print-directory flat-timing-negative targets-negative || failed=1; \
+	$(MAKE) --no-print-directory flat-timing-negative view-check-negative targets-negative || failed=1; \
 	test $$failed -eq 0
+
+# A failing view check is open while signoff/pending lists it under view_check, as the sign-off tool treats its
+# own pending rows, and the row must go once the check passes. A table without its verdict line still fails.
+.PHONY: view-check-judged
+view-check-judged:
+	if $(MAKE) --no-print-directory view-check; then \
+	  ! grep -q '^view_check ' signoff/pending || { echo "view-check: passes, so its row in signoff/pending must go"; exit 1; }; \
+	else \
+	  grep -q '^view_check ' signoff/pending || exit 1; \
+	  for table in slow-lookup slow-top fast-lookup fast-top; do \
+	    tail -n 1 $(VIEW_CHECK_OUT)/view-check-$$table.txt 2>/dev/null \
+	      | grep -Eq '^view-check [a-z]+ [a-z]+: (PASS|FAIL, [0-9]+ optimistic or failed, [0-9]+ without a path)$$' \
+	      || { echo "view-check: the $$table table has no verdict, so the check did not run"; exit 1; }; \
+	  done; \
+	  echo "view-check: OPEN, listed in signoff/pending"; \
+	fi
 
 # RELEASE
 # The release bars on the built levels, after make signoff has run on the same build. The top's LVS finds the
