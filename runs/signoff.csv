@@ -2,19 +2,19 @@ name,figure,value
 pcl_lookup,bench_bus_latency,6
 pcl_lookup,bench_keys_per_kcycle,500
 pcl_lookup,bench_lookup_latency,26
-pcl_lookup,cell_area_um2,242883
+pcl_lookup,cell_area_um2,245194
 pcl_lookup,core_area_um2,2.03441e+06
 pcl_lookup,die_area_um2,2.04577e+06
 pcl_lookup,excepted_endpoints,2958
 pcl_lookup,exceptions,7
-pcl_lookup,hold_slack_ns,0.018663
+pcl_lookup,hold_slack_ns,0.02131
 pcl_lookup,max_delays_ns,51.428
 pcl_lookup,period_ns,11.428
-pcl_lookup,power_mw,12.7179
-pcl_lookup,setup_slack_ns,0.158049
+pcl_lookup,power_mw,12.7589
+pcl_lookup,setup_slack_ns,0.105807
 pcl_lookup,synth_cells,8276
 pcl_lookup,timed_endpoints,11133
-pcl_lookup,wire_length_um,1.00709e+06
+pcl_lookup,wire_length_um,1.01252e+06
 pcl_top,bench_bus_latency,6
 pcl_top,bench_keys_per_kcycle,500
 pcl_top,bench_lookup_latency,26
