@@ -264,6 +264,11 @@ if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)
   utl::error FLW 984 "Partition test inputs: no max_clock_tree_path for clk in the fast view."
 }
 
+# The estimate here ran 0.08 ns late against flat timing on the routed top of the boundary build (u_lookup3's
+# test inputs 0.068 ns after the latest register here, 0.014 ns before the partition's mean flat), so the drivers
+# must switch 0.1 ns after it.
+set test_margin 0.1
+
 # Earliest arrival at the driver of a pin at the fast corner, and a clock pin's arrival there midway between early
 # and late, as the port budgets take it
 proc fast_arrival {pin} {
@@ -301,7 +306,7 @@ foreach inst [$block getInsts] {
     set y [ord::dbu_to_microns [expr {[[$inst getBBox] yMin] - [ord::microns_to_dbu [expr {$::env(TOP_LOOKUP_HALO) + 10}]]}]]
     set first [fast_arrival $pin]
     set stages 0
-    while {[fast_arrival $pin] < $latest && $stages < 6} {
+    while {[fast_arrival $pin] < $latest + $test_margin && $stages < 6} {
       insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins $pin -location [list $x $y] \
         -buffer_name ${name}_${port}_delay_$stages -net_name ${name}_${port}_delay_${stages}_net
       estimate_parasitics -placement
