@@ -9,7 +9,8 @@ hazards. Each row below is a fault that was shown with a failing case. The
 first review gave R1 to R11. A second review of the revised plan gave S1 to
 S6. Every fault was fixed in the design. A review of the plan for the
 partition's second outline, with SRAM B upright, gave T1 to T5 (section
-Second outline).
+Second outline), and a review of the plan for the block's boundary gave U1 to
+U5 (section Block boundary).
 
 A ``test=NAME`` entry is a run of the top-level testbench. The other entries
 are flow checks.
@@ -234,3 +235,93 @@ built floorplan and grid scripts and the SRAM abstract.
        stays buildable from its commit. The top's die width is derived from
        the partition's outline in ``flow/top/config.mk``.
      - The README and run records name the commit and run of each figure.
+
+
+Block boundary
+==============
+
+Release 1.2 puts a diode at every top input pin, antenna figures in both
+abstracts, early timing views and spare cells into both levels. Its plan was
+reviewed against the project's scan checks, the timing model writer, the
+partition's floorplan and OpenROAD's antenna checker.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - Spare flops fail the project's own scan checks. ``scan_chains.py``
+       wants every flop on exactly one chain, and the top's placement check
+       fails on any plain ``sg13g2_df*`` cell. A spare ``sg13g2_dfrbp_1``
+       therefore fails ``make scan-shift`` and ``scan-shift-final`` at both
+       levels. Spare scan flops would be stitched into the chains, or stop
+       the top's stitcher on a flop in neither clock.
+     - high
+     - Spare flops stay off the chains. The scan checks leave them out by
+       the ``spare_`` prefix of their instance names and check that their
+       ``D``, ``CLK`` and ``RESET_B`` are tied. Spare flops are not
+       ``dont_touch``, since that stops the tree builder.
+     - Broken cases in which a functional flop gets the prefix:
+       ``tests/cases/spare_prefix.py`` against ``scan_chains.py`` in
+       ``make scan-shift``, ``tests/cases/spare_prefix.tcl`` against the
+       placement checks in ``make check-floorplan``.
+   * - U2
+     - An early view cannot come from a second ``write_timing_model``. The
+       model fixes clock-to-output and combinational arcs to the maximum path
+       and ignores the session's derates. A model written after
+       ``set_timing_derate -early 0.5 -late 0.5`` equalled the plain one byte
+       for byte (``clk`` to ``y`` 0.276 ns, the long path, against a flat
+       minimum of 0.16 ns). The sign-off takes one library per corner, so it
+       cannot read an early view.
+     - high
+     - A generator of our own (``flow/views/early_model.tcl``) writes the
+       early clock-to-output and combinational figures from the early
+       analysis at the model's table points. The top's hold repair reads
+       them as minimum libraries, and the 0.88 scale is gone. Hold at the
+       partition boundary stays proved by flat timing.
+     - Early libraries in the views of both levels, the top's hold repair
+       in ``flow/top/cts.tcl`` and ``flow/top/eco.tcl``, ``make
+       flat-timing``.
+   * - U3
+     - A bound of "early view figure at most the flat early figure" passes
+       an optimistic hold arc, since an optimistic hold check asks for less.
+       The views also carry no derates, and the partition view is taken with
+       another clock pin drive (2.02 ns in the view against 1.82 ns flat).
+     - medium
+     - Each arc type is compared on the same load, slew and derates from the
+       level's clock pin, over the worst instance. A clock-to-output arc's
+       late figure must be at least the flat maximum and its early figure at
+       most the flat minimum, and a setup or hold requirement must be at
+       least the flat one.
+     - ``make view-check``, a table per corner, and ``make
+       view-check-negative`` on views edited to be optimistic on a
+       clock-to-output arc and on a hold arc.
+   * - U4
+     - A spare group within 200 um of every logic region cannot be had if
+       B's pin column is left out. B's pins run from 582 um to the north
+       edge, the nearest allowed rows end near 710 um, and column logic near
+       1350 um lies about 640 um from any group.
+     - medium
+     - Small groups go in the column's rows outside B's 20 um keep-out, and
+       the pin route trial is run again on the final column. A region that
+       cannot take a group has its distance listed.
+     - ``make pin-route-trial-lookup`` on the clocked partition with its
+       spares, the spare script's reach check and the integration notes'
+       spare-cell table.
+   * - U5
+     - Antenna figures written at the pin's layer over-credit diffusion.
+       OpenROAD's checker credits a figure at and above its layer, and over
+       0.16 um² of diffusion raises the limit from 200 to 3200 and more. A
+       driver or diode that only a higher metal joins would then pass every
+       top gate behind a partition output.
+     - medium
+     - Each gate and diffusion area goes on the highest layer of its path
+       from the pin, under ``OXIDE1``.
+     - The abstracts' figures of a few pins against the database, one of
+       them an output whose driver joins above the pin's layer (run record
+       of the boundary route of the partition).

@@ -68,6 +68,10 @@ upright route 3      pcl_lookup  6_final    +0.158    0         +0.019   0      
 top upright route    pcl_top     ECO        +1.662    0         +0.058   0         0        182,795 um² (sign-off)
 lookup release 1.1   pcl_lookup  6_final    +0.158    0         +0.019   0         0        242,883 um² (sign-off)
 top release 1.1      pcl_top     ECO        +1.662    0         +0.058   0         0        182,795 um² (sign-off)
+boundary pin trial   pcl_lookup  DRT, B     n/a       n/a       n/a      0         0        n/a
+boundary route 1     pcl_lookup  6_final    +0.108    0         +0.021   0         6 open   sign-off failed on the opens
+boundary route 2     pcl_lookup  5_route    n/a       n/a       n/a      0         n/a      stopped at DRT-0155
+boundary route 3     pcl_lookup  6_final    +0.106    0         +0.021   0         0        245,194 um² (sign-off)
 ===================  ==========  =========  ========  ========  =======  ========  =======  ============================
 
 Records: ``trial_synthesis.rst``, ``lookup_trial_place.rst``,
@@ -78,9 +82,11 @@ Records: ``trial_synthesis.rst``, ``lookup_trial_place.rst``,
 partition's fourth route), ``signoff_lookup.rst``, ``signoff_top_second.rst``,
 ``signoff_top.rst``, ``signoff_top_eco.rst``, ``signoff_top_fourth.rst``, ``signoff_top_fifth.rst``,
 ``signoff_sixth.rst``, ``signoff_fill.rst``, ``release_1_0.rst``, ``bench_rtl.rst`` (the testbench's first run on the RTL),
-``lookup_upright_place.rst``, ``lookup_upright_route.rst``, ``top_upright_route.rst`` and ``release_1_1.rst``. Pictures:
+``lookup_upright_place.rst``, ``lookup_upright_route.rst``, ``top_upright_route.rst``, ``release_1_1.rst``,
+``lookup_boundary_route.rst`` and ``top_boundary_route.rst``. Pictures:
 ``pcl_lookup_place.png``, ``pcl_top_place.png``, ``pcl_lookup_route.png`` (fourth
 route), ``pcl_top_route.png``, ``pcl_top_fourth_route.png``, ``pcl_top_fifth_route.png``
 and ``pcl_top_sixth_route.png``, and for the second outline
 ``pcl_lookup_upright_place.png``, ``pcl_lookup_upright_congestion.png``,
-``pcl_lookup_upright_route.png`` and ``pcl_top_upright_route.png``.
+``pcl_lookup_upright_route.png`` and ``pcl_top_upright_route.png``, and for the boundary
+routes ``pcl_lookup_boundary_route.png`` and ``pcl_top_boundary_route.png``.
