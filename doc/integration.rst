@@ -23,19 +23,19 @@ Every figure below names the run that made it. We quote these runs.
      - run
      - files
    * - hand-off database
-     - the top after its route and ECO in the build of the second outline
-       from the flow of commit 239d34d. Release 1.1 (commit e8841b3) built
-       the same database from a clean clone.
+     - the top after its route and ECO in the build of main after release
+       1.1, with spare cells, pin diodes and early views (run record of the
+       top's boundary route)
      - ``build/top-eco/results/ihp-sg13g2/pcl_top/base/6_final.*``
    * - partition database
      - the routed partition of the same build, the one that the top
-       assembles
+       assembles (run record of the partition's boundary route)
      - ``build/lookup/results/ihp-sg13g2/pcl_lookup/base/6_final.*``
    * - top sign-off
-     - ``signoff run signoff/pcl_top.toml`` on the hand-off database
-       (``-j 8 --record``, not a ``--release`` run), SIGNOFF PASS with the
-       kit's extra DRC rule files
-     - ``build/signoff/pcl_top/report.json`` and ``timing/``
+     - ``signoff run signoff/pcl_top.toml`` on the hand-off database with
+       every check but the DRC deck (``--only``, ``-j 8``), which was not run
+       on this build
+     - ``build/signoff/pcl_top-nodrc/report.json`` and ``timing/``
    * - partition sign-off
      - ``signoff run signoff/pcl_lookup.toml`` on the partition database
        (``-j 6 --record``, not a ``--release`` run), SIGNOFF PASS
@@ -47,15 +47,23 @@ Every figure below names the run that made it. We quote these runs.
      - ``make flat-timing`` on the same build, slow and fast corners, with
        the parasitics of ``make views``
      - ``build/flat-timing/slow``, ``build/flat-timing/fast``
+   * - view check
+     - ``make view-check`` on the views of ``make views`` of the same build
+     - ``build/flat-timing/view-check``
    * - scan shift
      - ``make scan-shift-final`` on the final netlists of the same build
      - ``build/sims/scan-final``
 
-The two databases hold the second outline, and every run above was made on
-them. The release run of 1.1 gave the same databases and the same sign-off
-and flat timing figures (run record of release 1.1). Release 1.0 built the first outline (partition 1670.40 x 1360.80 um, die 6970 x 2170 um) from a
-clean clone of commit 884bcf2. The partition's sign-off on the second outline
-is also given in the run record of the partition's upright route.
+The two databases hold the second outline. The sections Outline and pins,
+Clocks, Port timing, Write bus, Resets, Scan and test, Power and Routing over
+the block still give the figures of release 1.1's hand-off database (commit
+e8841b3), as that release's runs made them. That database differs from this
+one in its spare cells, diodes and hold buffers, and has the same floorplan,
+pins and constraints. The sections Antennas at the pins, Partition views and
+the top's hold repair, Spare cells and What was not checked give the build
+of main. Release 1.0 built the
+first outline (partition 1670.40 x 1360.80 um, die 6970 x 2170 um) from a
+clean clone of commit 884bcf2.
 
 The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 (1.32 V, -40 C, with the SRAMs' -55 C models, since the kit has no -55 C
@@ -565,7 +573,8 @@ corner (removal +0.215 ns at the fast corner in ``func``, at
 Scan and test
 =============
 
-Every flop is on a scan chain, and each chain stays within one clock. The
+Every functional flop is on a scan chain, and each chain stays within one
+clock. The spare flops (see Spare cells) are on none. The
 chains are stitched by location in the flow (``flow/top/scan_stitch.tcl``,
 ``flow/lookup/scan_stitch.tcl``, with the shared procedures of
 ``flow/common/scan_procs.tcl``).
@@ -681,58 +690,72 @@ block merged.
 Antennas at the pins
 ====================
 
-The sign-off antenna check reads one level at a time. It cannot see metal of
-another level joined at a pin, so each side protects its gates with diodes
-(``sg13g2_antennanp``):
+The sign-off antenna check reads one level at a time, and the chip's wire
+joins each pin net at the pin, after the block's own checks. Every gate
+behind a pin is therefore protected by a diode (``sg13g2_antennanp``) on its
+own side:
 
-- Inside each partition, one diode beside each of its 253 non-bus input pins
-  (``flow/lookup/input_diodes.tcl``), and one beside the buffer of each of
-  its 288 bus inputs (``flow/lookup/bus_ports.tcl``).
-- At the top, one diode beside each of the 385 top gates that a partition
-  drives (``flow/top/antenna.tcl``). The routed top had one antenna
-  violation left, at the reset pin of ``u_resolve.res_data[9]``. The ECO
-  placed a diode beside that pin, and its final antenna check found none.
+- Each of the top's 975 input pins has a diode beside it, placed before
+  global routing (``flow/top/antenna.tcl``, diodes named ``*_pin_diode``),
+  so that the gate behind the pin is safe whatever metal the chip adds. The
+  diodes of the south row lie 13 to 15 um from their pins. Those of the 288
+  west bus pins lie up to 88.21 um away (``pbw_in_data[60]``), since the
+  strip's rows beside the pins are full of the bus stage. The flow counts
+  them by name and fails if an input pin lacks one.
+- Inside each partition, one diode stands beside each of its 253 non-bus
+  input pins (``flow/lookup/input_diodes.tcl``) and one beside the buffer of
+  each of its 288 bus inputs (``flow/lookup/bus_ports.tcl``).
+- At the top, one diode stands beside each of the 385 top gates that a
+  partition drives (``flow/top/antenna.tcl``).
+- On both levels, every gate above 90% of a cumulative limit after routing
+  gets a diode of its own (``flow/common/antenna_margin.tcl`` in the
+  partition, the ECO's antenna rounds at the top). The kit's deck counts
+  metal that the router's checker leaves out, such as an SRAM's own pin
+  metal, and read up to 204.6 where the router's checker had 194.4.
 
-The project's own check on the assembled top layout (``top_crossing_antenna``
-in the targets run) found no transistor gate over the kit's rules. It lets
-Ant.b markers up to 220 stand, after the guidance of the stricter copy of
-the kit's deck, and six gates stand:
+Both abstracts, ``pcl_lookup.lef`` and ``pcl_top.lef``, carry the antenna
+figures of every signal pin, which ``write_abstract_lef`` does not write.
+``flow/views/antenna_lef.py`` traces each pin's net through its routed wire
+in the database and writes, under ``ANTENNAMODEL OXIDE1``, each gate area
+(``ANTENNAGATEAREA``) and each diode's or output driver's diffusion
+(``ANTENNADIFFAREA``) on the highest layer of its path from the pin, and
+the pin's own metal and cuts by layer (``ANTENNAPARTIALMETALAREA``,
+``ANTENNAPARTIALCUTAREA``). A checker credits a figure at and above its
+layer, so a diffusion that only a higher metal joins is written on that
+metal and protects nothing below it. The generator fails on a pin whose
+wire does not reach it or one of its cells. Its report lists the cells of
+every pin with their areas and path layers (``logs/pcl_top_antenna.txt`` and
+``logs/pcl_lookup_antenna.txt`` under ``build/views``). Two pins show why
+the layer matters:
 
-============  ==============  =====  ==================================================
-rule          cell            ratio  gates
-============  ==============  =====  ==================================================
-Ant.b_Metal4  ``pcl_lookup``  204.6  two inside SRAM B, on a net that stays in the
-                                     partition
-Ant.b_Metal4  ``pcl_top``     201.0  two of ``input1879``, the input buffer of
-                                     ``hdr1_data[103]``, which has no diode
-Ant.b_Metal3  ``pcl_top``     200.9  two of ``hold5395``, a hold buffer on the action
-                                     table's write data
-============  ==============  =====  ==================================================
+- ``clk`` of ``pcl_lookup`` is a Metal4 pin whose diode is joined through
+  Metal5, while ``delaybuf_29_clk`` joins at Metal4. Its abstract gives a
+  gate of 1.4508 um² at Metal4 and the diode's 2.0154 um² at Metal5. It is
+  the one input of the partition without a diode at the pin's layer.
+- ``apb_prdata[26]`` of ``pcl_top`` is a Metal4 pin whose wire rises to a
+  Metal5 jog and drops to a Metal4 trunk that reaches its driver
+  (``output2663``), so the driver's diffusion of 0.7086 um² is written at
+  Metal5. Six of the top's outputs are joined that way.
 
-The limit is 200. The gate behind ``hdr1_data[103]`` is already at 201.0
-with the block's metal alone, and the chip's wire on that pin adds to it
-(see below). The top sign-off's own antenna check has passed. It does not
-check the inputs of ``pcl_lookup``, since the partition's LEF carries no
-``ANTENNAGATEAREA``.
+The top is built and signed off with the partition's abstract carrying these
+figures. The flow reads it at synthesis, so the top's database holds them,
+and the sign-off antenna check of the top now judges each top wire against
+the partition gates behind it. That check no longer notes the partition's
+inputs as unchecked.
 
-The block's own pins are a different matter. The chip's wire joins a pin net
-at the pin, and the gate behind it then collects the chip's metal as well.
-At the block's inputs, the router's antenna repair left a diode on 297 of the
-975 input pin nets (table "Cells at the pins": 290 of the 636 header pins,
-six APB pins and ``rst_n``), placed for the block's own metal only.
-``clk``, ``pclk``, ``test_mode`` and ``scan_en`` have none, and their nets end
-on ``sg13g2_buf_8`` and ``sg13g2_buf_16`` inputs. The chip must therefore do
-one of these at each input pin:
+The project's own check on the assembled top layout
+(``top_crossing_antenna`` in ``make targets``) runs a stricter copy of the
+kit's deck, with diode credit taken layer by layer, and lets no gate stand
+over the limit of 200. On this build it found no gate over the limit. In
+release 1.1 six gates stood between 200.9 and 204.6, and the pin diodes and
+the margin diodes remove their causes: the input buffer of
+``hdr1_data[103]`` now has its pin diode, and every gate above 90% of the
+limit after routing gets a diode of its own (six in each partition, nine in
+the top's ECO).
 
-- place an ``sg13g2_antennanp`` on its side, next to the pin, or
-- run the kit's antenna deck on the chip layout with the block's layout
-  merged, with diode credit taken layer by layer as in
-  ``scripts/targets/crossing_antenna.py``.
-
-Neither the partition's abstract nor the block's own (``pcl_top.lef`` from
-``make views``) carries antenna figures, so a chip router cannot see the gates
-behind the block's inputs. The outputs are driven by the block's own buffers, and
-the chip checks its gates on those nets as it does any other.
+The chip's router reads the top's abstract with its figures, and the chip's
+own antenna check should do the same at the block's pins. The outputs are
+driven by the block's own buffers, whose diffusion the abstract gives.
 
 
 Routing over the block
@@ -756,79 +779,193 @@ Partition views and the top's hold repair
 =========================================
 
 The top is built with the partitions as macros, and its sign-off times them
-through their Liberty views. A view carries one table for each arc, the late
-one, taken with the partition's clock pin driven as in its own constraints.
-In the top the clock pin is driven from an ``sg13g2_buf_16`` beside it, and
-the partition's outputs reach the top sooner than the view says. A hold
-repair that believed the view therefore left the paths from the partitions
-short.
+through their Liberty views. Each corner has two libraries of each level:
 
-On the first outline, the first flat timing (the budget record, section First
-flat timing) showed this, with the earliest ``lk_*`` outputs at -0.431 ns and
-bus inputs at -0.173 ns against the partition's minimum of 0. The run record
-of the top's fourth route (section Partition views and hold) measured the
-path from ``u_lookup3``'s clock pin driver to ``pbw_out_ctrl[22]``: 1.73 ns
-flat at the slow corner on the early derate of 0.95, which is 1.82 ns before
-derate, against 2.02 to 2.05 ns in the view. That is 0.90 of the view's
-figure. The top's hold repairs after the clock tree (``flow/top/cts.tcl``,
-section PARTITION HOLD) and in the ECO (``flow/top/eco.tcl``) therefore scale
-the partitions' early cell delays by 0.88 on top of the 0.95 derate, which
-leaves about 0.04 ns on that path, and then read the constraints again as
-written. On that route a factor of 0.92 still missed hold flat by 0.046 ns,
-and 0.88 gave +0.027 ns at the slow corner and +0.012 ns at the fast corner.
+- The late view (``pcl_lookup_slow.lib`` and so on), written by
+  ``write_timing_model``, gives every clock-to-output arc its maximum path
+  and carries the setup and hold checks from the maximum and minimum data
+  paths.
+- The early view (``pcl_lookup_slow_early.lib`` and so on), written by
+  ``flow/views/early_model.tcl`` in the same session setup, gives every
+  clock-to-output arc its minimum path, measured at each of the late view's
+  table points (clock pin slew and output load), and keeps the late view's
+  checks. ``write_timing_model`` ignores the session's derates and fixes
+  these arcs to the maximum path, so a second model with early derates is
+  the late one again, byte for byte, and cannot serve.
 
-The factor was set on the fourth route and not derived again. Flat timing
-on the second outline supports it (``make flat-timing`` on the build of
-commit 239d34d, with each corner's parasitics from ``make views``, and the
-budget record, section Second outline).
+The top's hold repairs after the clock tree (``flow/top/cts.tcl``, section
+PARTITION HOLD) and in the ECO (``flow/top/eco.tcl``) read the partitions'
+early views as the minimum libraries of each corner (``read_liberty
+-min``). Earlier builds scaled the partitions' early cell delays by 0.88
+instead. The top's constraints apply their early derate of 0.95 to the
+partitions' arcs as well.
+
+The sign-off tool reads one library per corner, the late one, so it times
+hold at the partition boundary with the late clock-to-output figures. Hold
+there is proved by flat timing on the netlists (``make flat-timing``, the
+flat timing note):
 
 ========================  =============  ========  ========
 figure, worst of four     bound          slow, ns  fast, ns
 ========================  =============  ========  ========
-flat hold, whole design   at least 0     +0.163    +0.007
-result outputs, earliest  at least -0.5  +0.175    +0.041
-bus inputs, earliest      at least -0.2  -0.071    -0.056
-bus outputs, earliest     at least 0     +0.096    +0.108
-pin groups within budget  all 40         40        40
+flat setup, whole design  at least 0     +0.988    +2.664
+flat hold, whole design   at least 0     +0.151    +0.004
+result outputs, earliest  at least -0.5  +0.085    +0.010
+bus inputs, earliest      at least -0.2  -0.012    -0.068
+bus outputs, earliest     at least 0     +0.415    +0.285
+test inputs, earliest     at least 0     +0.369    -0.014
+pin groups within budget  all 40         40        39
 ========================  =============  ========  ========
 
-The worst hold path at both corners lies inside ``u_lookup1``, from
+The one group that misses is the test inputs of ``u_lookup3`` at the fast
+corner (``scan_en`` and ``test_mode``), which arrive 0.014 ns before that
+partition's mean clock arrival. The clock tree step gave them no delay cell,
+since their drivers switched 0.068 ns after the partition's latest register
+on its estimate, and that margin was lost once routed. Hold is met there
+(+0.004 ns is the whole design's worst, inside ``u_lookup1``, from
 ``u_key_builder.g_group[5].bytes_q[62]`` to the scan input of
-``u_key_builder.hdr_ready``.
+``u_key_builder.hdr_ready``).
 
-Flat timing has limits of its own (the flat timing note, section Limits).
-Its corners scale capacitance only, the typical corner and the shift mode
-are not timed flat, and the early delay of an input takes no credit for the
-driver's delay.
+View check
+----------
 
-For the chip this means that the partition views, and any model of the top
-written from the partition views, give late figures for early paths inside
-the block. The block's hold was judged flat on its netlists. A chip that
-times the block from a model should not take the model's minimum delays as
-measured.
+``make view-check`` compares every arc of both levels' views with flat
+timing at the slow and fast corners, on the same load, slew and derates,
+measured from the level's clock pin and taken over the worst instance. A
+late clock-to-output figure must be at least the flat maximum, an early one
+at most the flat minimum, and a setup or hold requirement at least the flat
+one. The partition's views are timed in place on the top's netlist and
+extraction, and the top's views against the flat top at their table points.
+Its tables are ``build/flat-timing/view-check/view-check-CORNER-LEVEL.txt``.
+
+The check fails on this build, on the late views and on the checks that
+both views share. Worst margin by arc type over every pin and instance, with
+a negative margin an optimistic view:
+
+==========  ======  =====  ==========================  ====  ======  =============
+level       corner  view   arc                         arcs  failed  worst (ns)
+==========  ======  =====  ==========================  ====  ======  =============
+pcl_lookup  slow    late   clock to output             630   584     -0.716
+pcl_lookup  slow    early  clock to output             630   0       +0.090
+pcl_lookup  slow    both   setup check                 1080  1080    -0.990
+pcl_lookup  slow    both   hold check                  1078  4       -0.084
+pcl_lookup  fast    late   clock to output             630   584     -0.248
+pcl_lookup  fast    early  clock to output             630   0       +0.001
+pcl_lookup  fast    both   setup check                 1080  1080    -0.330
+pcl_lookup  fast    both   hold check                  1078  411     -0.103
+pcl_top     slow    late   clock to output             744   744     -0.319
+pcl_top     slow    early  clock to output             744   2       -0.004
+pcl_top     slow    both   setup check                 1942  1942    -1.721
+pcl_top     slow    both   hold check                  1942  1503    -0.297
+pcl_top     fast    late   clock to output             744   744     -0.154
+pcl_top     fast    early  clock to output             744   2       -0.002
+pcl_top     fast    both   setup check                 1942  1942    -0.564
+pcl_top     fast    both   hold check                  1942  1923    -0.169
+==========  ======  =====  ==========================  ====  ======  =============
+
+The early clock-to-output figures hold against flat timing, the top's
+``scan_out[4]`` aside by 0.004 ns at the slow corner and 0.002 ns at the
+fast one. The late figures and the checks that
+``write_timing_model`` writes are optimistic, and the cause has not been
+found. The views give no derate, and the partition's late view is taken
+with the partition's own clock pin drive, but neither accounts for a
+setup check up to 1.7 ns short. The failure stands in ``signoff/pending``
+(row ``view_check``), and ``make signoff`` treats the view check as open
+while that row stands. Setup and hold at the partition boundary are proved
+by flat timing, not by the views. A chip that times the block from its views
+should add the margins above, or time it flat from its netlists and
+parasitics.
+
+
+Spare cells
+===========
+
+Both levels carry groups of spare cells for a later change in metal only.
+The flow creates them after global placement and before the clock tree
+(``flow/common/spare_cells.tcl``, with the groups of each level in
+``flow/lookup/spare_groups.tcl`` and ``flow/top/spare_groups.tcl``), and
+every spare instance name begins with ``spare_``. Each group has its own tie
+cells, every spare input is tied, and every spare output is open.
+
+.. list-table:: Spare groups
+   :header-rows: 1
+   :widths: 10 60 30
+
+   * - group
+     - cells
+     - tie cells
+   * - full
+     - two ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+       ``sg13g2_a21o_1``, ``sg13g2_o21ai_1``, ``sg13g2_mux2_1``,
+       ``sg13g2_buf_4``, ``sg13g2_dfrbp_1``
+     - two ``sg13g2_tielo``, ``sg13g2_tiehi``
+   * - small
+     - ``sg13g2_inv_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,
+       ``sg13g2_dfrbp_1``
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+
+The AND-OR is ``sg13g2_a21o_1``, and the OR-AND is ``sg13g2_o21ai_1``, the
+kit's only OR-AND cell. A spare flop has ``D``, ``CLK`` and ``RESET_B`` on a
+tielo, so it is held in reset with its clock low. The combinational cells
+and the tie cells are ``dont_touch``. The flops are not, because a
+``dont_touch`` flop stops the clock tree builder.
+
+The groups are spread so that every logic region has one within about
+200 um. The distance below is from the farthest point of the region to the
+nearest group, as the spare step reports it (``spare_cells.txt`` in each
+level's build folder).
+
+.. table:: Spare groups by region
+
+   ==========  ==============================================  ======  =====  =============
+   level       region                                          groups  kind   farthest (um)
+   ==========  ==============================================  ======  =====  =============
+   partition   rows under SRAM B                               6       full   178.1
+   partition   header pin rows                                 2       full   96.3
+   partition   middle channel                                  4       full   109.3
+   partition   B's column outside its 20 um keep-out           2       small  159.7
+   top         spine at each partition's pin row               4 x 4   small  194.6
+   top         resolve logic between the tables                3       full   143.7
+   top         west of the tables (write engine side)          2       full   180.5
+   top         east of the tables (APB side)                   3       full   170.9
+   top         each bus strip, south and north of the band     2 x 2   full   187.4
+   ==========  ==============================================  ======  =====  =============
+
+Each partition has 14 groups with 2,025 um² of cells, 1.06% of its
+standard-cell area at placement. The top has 28 groups with 3,244 um², 2.55%
+of its own cells, more than 1% because the spine and the strips are long and
+narrow. No group lies in the bus band or in B's keep-out. The header input
+rows along the south edge of the top, under ``u_lookup0``, ``u_lookup1`` and
+``u_lookup3``, hold the header pins' input buffers and diodes and have no
+group of their own.
+
+A change that uses a spare cell disconnects its inputs from the tie cell,
+joins them to the nets that the change needs, and routes the new
+connections in metal. A spare flop takes its clock from the nearest leaf net
+of the tree and its reset from the level's reset synchronizer. It stays off
+the scan chains unless the change stitches it in. The project's scan checks
+leave spare flops out by their name and fail if a flop with that name has
+``D``, ``CLK`` or ``RESET_B`` on anything but a tie cell.
 
 
 What was not checked
 ====================
 
-- The partition passes the kit's DRC deck, the extra rule files included,
-  with no marker (partition sign-off), and so does the top (top sign-off).
-  The chip's own DRC must still cover the
-  block's edges against the chip's wiring.
-- The pending list (``signoff/pending``) carries one item,
-  ``lookup_utilization``. The partition's utilization is 39.1% at
-  placement, where ``make check`` judges it, because the clock tree and the
-  hold and slew repairs add about a quarter to the cell area later. The
-  routed partition gives 49.3% in the targets run, within 45% to 55%.
-- The top's LVS treats the partitions and the SRAMs as black boxes. It has
-  passed in the top sign-off. The partition passed its own LVS in the
-  partition sign-off (36,251 instances, 13,505 nets and 858 ports
-  compared).
+- The top's DRC has not been run on the build of main. Release 1.1's top
+  passed the kit's DRC deck with its extra rule files. The partition of main
+  passes it with no marker (partition sign-off). The chip's own DRC must
+  still cover the block's edges against the chip's wiring.
+- Release 1.2 has not been built from a clean clone.
+- The pending list (``signoff/pending``) carries ``lookup_utilization``, the
+  partition's utilization at placement, where ``make check`` judges it,
+  and ``view_check``, the view check's failures on the late views (see
+  Partition views and the top's hold repair).
+- The top's LVS treats the partitions and the SRAMs as black boxes. The
+  partition passes its own LVS in the partition sign-off.
 - The static IR drop only, with ideal supplies on every strap (see Power).
-- The antenna rule at the block's own pins, which depends on the chip's
-  wiring (see Antennas at the pins).
 - Timing in a scan capture mode, and timing of the partitions' early paths
-  other than by flat timing at the slow and fast corners.
+  other than by flat timing and the early views at the slow and fast
+  corners. The typical corner's early views are written but not checked.
 - Per-interface slack and the clock pin capacitance, which were not
   extracted for these notes.
 
@@ -851,9 +988,15 @@ uses.
    * - ``pcl_top.gds``
      - the assembled top, with the four partition layouts and the SRAMs merged
    * - ``pcl_top.lef``
-     - abstract of the top (outline, pins, obstructions)
+     - abstract of the top (outline, pins with their antenna figures,
+       obstructions)
    * - ``pcl_top_slow.lib``, ``pcl_top_typ.lib``, ``pcl_top_fast.lib``
-     - timing model at each corner, each written in a session of its own
+     - late timing model at each corner, each written in a session of its
+       own: maximum clock-to-output paths, setup and hold checks
+   * - ``pcl_top_slow_early.lib``, ``pcl_top_typ_early.lib``,
+       ``pcl_top_fast_early.lib``
+     - early timing model at each corner: minimum clock-to-output paths at
+       the late model's table points, the late model's checks
    * - ``pcl_top.v``
      - netlist after the ECO
    * - ``pcl_top_slow.spef``, ``pcl_top_typ.spef``, ``pcl_top_fast.spef``

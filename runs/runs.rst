@@ -25,6 +25,9 @@ without them, as the tool does in a release of over 10,000 cells. The upright
 rows are the partition's second outline (SRAM B turned R270): its trial
 placements give the placement check's figures and the global router's
 overflow, and its routes and the top's route on it give sign-off's figures.
+The boundary rows add spare cells, pin diodes and early views. The top's
+second boundary route gives sign-off's figures from a run without the DRC
+deck, which was not run on it.
 
 ===================  ==========  =========  ========  ========  =======  ========  =======  ============================
 run                  level       stage      WNS (ns)  TNS (ns)  hold     overflow  DRC      standard-cell area
@@ -72,6 +75,8 @@ boundary pin trial   pcl_lookup  DRT, B     n/a       n/a       n/a      0      
 boundary route 1     pcl_lookup  6_final    +0.108    0         +0.021   0         6 open   sign-off failed on the opens
 boundary route 2     pcl_lookup  5_route    n/a       n/a       n/a      0         n/a      stopped at DRT-0155
 boundary route 3     pcl_lookup  6_final    +0.106    0         +0.021   0         0        245,194 um² (sign-off)
+top boundary 1       pcl_top     5_route    n/a       n/a       n/a      0         10       stopped in detailed route, shorts
+top boundary 2       pcl_top     ECO        +1.212    0         +0.068   0         not run  190,176 um² (sign-off)
 ===================  ==========  =========  ========  ========  =======  ========  =======  ============================
 
 Records: ``trial_synthesis.rst``, ``lookup_trial_place.rst``,

@@ -118,6 +118,58 @@ and in the abstract::
 A chip wire on this pin's Metal4 is therefore credited with no diffusion
 below Metal5.
 
+Sign-off without DRC
+====================
+
+``signoff run signoff/pcl_top.toml`` ran with every check of the layout,
+timing and logic groups but the DRC deck (``--only``, ``-j 8``), since the
+deck takes over two hours on the top. The function checks (bench, coverage,
+mutants) are those of ``make check``, which passed on this commit::
+
+    PASS  antenna      1 of 1 items passed, 149 s
+    PASS  slack        42 of 42 items passed
+    PASS  frozen       5 of 5 items passed
+    PASS  ir           2 of 2 items passed, 437 s
+    PASS  routing, lvs, levels
+    SIGNOFF FAIL pcl_top (not signed off): 26 passed; failed: goals; not run: bench, coverage, mutants, drc, rebuilt, faults, record
+
+The goals check failed only on the bench's figures, which this run did not
+measure; the die-area goal passed (13,674,993 um², at most 13,680,000). The
+antenna check no longer notes the partitions' inputs as unchecked, since
+the top's database now holds the partition abstract's figures. The DRC deck
+was not run on this build, so the top is not signed off.
+
+========================  ============  ============
+figure                    release 1.1   this build
+========================  ============  ============
+setup slack, slow         +1.662 ns     +1.212 ns
+hold slack, worst corner  +0.058 ns     +0.068 ns
+IR drop                   0.051%        0.060%
+power                     62.05 mW      62.26 mW
+standard-cell area        182,795 um²   190,176 um²
+clock skew                0.352 ns      0.319 ns
+DRC                       0 markers     not run
+========================  ============  ============
+
+The worst setup path is now ``rst_n`` to the core reset synchronizer. Of
+the 7,381 um² of extra cell area, the spare groups take 3,244 um² and the 975
+pin diodes 5,307 um² (1.44 x 3.78 um each). The rest of the design shrank by
+about 1,170 um².
+
+Own checks
+==========
+
+``make targets`` passes 19 of 19 with the routed partition at 49.7%, and
+the crossing check on the assembled layout finds no gate over the limit of
+200 with nothing allowed to stand::
+
+    PASS  lookup_utilization                49.7% (13512 cells, 245194 um2 over 492939 um2)
+    PASS  top_crossing_antenna              0 over (transistor gates, 31 rules, top cell pcl_top)
+    targets PASS: 19 passed, 0 failed, 8 not limited by the SDC
+
+``make scan-shift-final`` passed on the final netlists (4 chains in the
+partition, 6 at the top, spare flops on none), and so did ``make xcheck``.
+
 Flat timing
 ===========
 
@@ -152,3 +204,22 @@ pin groups within budget, fast    40 of 40      39 of 40
 hold buffers after the tree       not recorded  596
 ECO hold buffers                  14            47
 ================================  ============  ==========
+
+View check
+==========
+
+``make view-check`` ran on the views of ``make views`` of this build. It
+fails, as listed in ``signoff/pending`` (row ``view_check``) and in the
+integration notes (section Partition views and the top's hold repair)::
+
+    view-check slow lookup: FAIL, 1668 optimistic or failed, 0 without a path
+    view-check slow top: FAIL, 4191 optimistic or failed, 8 without a path
+    view-check fast lookup: FAIL, 2075 optimistic or failed, 0 without a path
+    view-check fast top: FAIL, 4611 optimistic or failed, 8 without a path
+
+The early clock-to-output arcs pass, but for the top's ``scan_out[4]`` by
+0.004 ns at the slow corner and 0.002 ns at the fast one. The late clock-to-output arcs and the setup and
+hold checks that ``write_timing_model`` writes are optimistic, by up to
+1.721 ns on a setup check of the top. The eight rows without a path are
+checks of ``presetn`` and ``rst_n`` in the top's view for which the flat
+session found no path, and they count as failures.

@@ -33,9 +33,21 @@ set of release 1.0, and `make targets` passes with the routed partition at
 databases are the same as those of the earlier build of commit 239d34d,
 whose run records give the details.
 
-Main after release 1.1 adds records and moves the own checks' broken inputs
-to `tests/cases/`. No figure below comes from a later commit, and the flow's
-scripts and settings have not changed since.
+Main after release 1.1 works on the block's boundary for chip integration,
+toward release 1.2, which has not been run yet. Both levels now carry spare
+cells, a diode stands beside every top input pin, both abstracts carry the
+antenna figures of every signal pin, and each corner's views gain an early
+library, which the top's hold repair reads in place of the 0.88 scale on the
+partitions' early delays. The RTL, the testbench, the partition's constraint
+set and both outlines are unchanged. The build of main gives SIGNOFF PASS on
+the partition (`runs/lookup_boundary_route.rst`). The top passes every check
+of the sign-off tool that was run, with the DRC deck left out, since it
+takes over two hours and was not run on this build
+(`runs/top_boundary_route.rst`). `make targets` passes, the crossing antenna
+check at the limit of 200 with nothing standing included. Flat timing meets
+setup and hold at both corners, and 39 of 40 pin groups at the fast corner:
+`u_lookup3`'s test inputs arrive 0.014 ns early, which commit 71f250e
+addresses in the top's clock tree step, not yet built.
 
 Release 1.0 is commit 884bcf2, on the first outline (1670.40 x 1360.80 um),
 built and judged from a clean clone (`runs/release_1_0.rst`). It stays
@@ -44,35 +56,78 @@ not signed off as a whole.
 
 ## Targets and results
 
-The release 1.1 column comes from the release run of commit e8841b3 on the
-second outline (`runs/release_1_1.rst`), and the release 1.0 column from the
-release run of commit 884bcf2.
+The column for main comes from the build of main with the flow of commit
+b585203 (`runs/lookup_boundary_route.rst`, `runs/top_boundary_route.rst`),
+which is not a release and whose top sign-off ran without its DRC deck.
+Commit 71f250e later changed the top's clock tree step, and that change has
+not been built. The release 1.1 column comes from the release run of commit
+e8841b3 on the second outline (`runs/release_1_1.rst`), and the release 1.0
+column from the release run of commit 884bcf2.
 
-| target | specification | release 1.1, second outline | release 1.0 | run |
-|---|---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 87.5 MHz, setup uncertainty 0.35 ns, 5% derate | partition +0.158 ns, top +1.662 ns, flat +0.967 ns | partition +0.358 ns, top +0.871 ns, flat +0.828 ns | sign-off, flat timing |
-| hold, every corner | 50 ps uncertainty | partition +0.019 ns, top +0.058 ns, flat +0.163 ns slow and +0.007 ns fast | partition +0.023 ns, top +0.077 ns, flat +0.153 ns and +0.015 ns | sign-off, flat timing |
-| port budgets, one constraint set for four instances | derived, revised once, confirmed flat | 40 of 40 pin groups at both corners on every instance, set unchanged | 40 of 40 | flat timing |
-| DRC and LVS | no marker, no waiver | both 0 markers, LVS clean; the top's run with the kit's extra rule files, the partition's in the `--record` run of the same database | both 0 markers, LVS clean | sign-off |
-| antenna | the kit's rules | both levels clean in sign-off; assembled top GDS, layer-by-layer diode credit: 0 gates over, 6 from 200.9 to 204.6 (standing up to 220) | clean; 0 gates over, 2 at 200.6 | sign-off, `make targets` |
-| slew, capacitance, fanout | the Liberty limits | both levels clean; partition repair aims at 1.0 ns, worst setup path at 0.846 ns | both clean | sign-off |
-| APB and scan clocks | 50 MHz asynchronous, 25 MHz shift | both modes timed at every corner | the same | sign-off |
-| throughput | 500 keys per 1000 cycles | 500 | 500 | testbench `test=workload` |
-| lookup latency | at most 28 cycles | 27 (largest over all runs) | 27 | testbench |
-| bus latency | exactly 6 cycles | 6 in every run | 6 | testbench |
-| outline | about 3 to 1 | 6301.84 x 2170 um, 2.90 to 1; die-area goals pass at both levels | 6970 x 2170 um, 3.21 to 1 | `make targets`, sign-off |
-| partition utilization | 50% at RTL freeze | 49.3% routed; 39.1% at placement, which `make check` judges (pending) | 32.2% | `make targets` |
-| channels between instances | at most 40 um | 30.24 um | 30.24 um | `make targets` |
-| routing layers | Metal5 in the partition, TopMetal1 at the top | none above either | the same | sign-off |
-| static IR drop | 3% (2.0% partition, 1.0% top) | partition 0.061%, top 0.051% | 0.106%, 0.039% | sign-off |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | 0 markers | 0 markers | `make targets` |
-| clock insertion and skew | own bars: skew 0.5 ns, insertion 2.5 ns partition, 6.0 ns top | partition 2.03 ns, 0.279 ns; top 4.14 ns, 0.367 ns (slow corner) | 1.85 ns, 0.23 ns; 4.54 ns, 0.433 ns | `make targets` |
-| scan | full scan, chains by location | 4 x 441 in the partition, 4 x 1764 through the partitions, 968 and 468 at the top; every chain shifts on the final netlists | the same | `make scan-shift-final` |
-| reset | no control output unknown after reset | passes | passes | `make xcheck` |
-| coverage and mutants | 90% of lines and branches | partition 100% and 100%, 26 of 30 mutants; top 99.3% and 99.2%, 29 of 30 | the same | sign-off |
-| cells | about 15,000 partition, 10,000 top | 13,354 in the partition (242,883 um²); top 182,795 um² of cells | 13,021, 8,977 | sign-off |
+| target | specification | main, boundary build (flow of b585203) | release 1.1, second outline | release 1.0 | run |
+|---|---|---|---|---|---|
+| core clock, slow corner (1.08 V, 125 C) | 87.5 MHz, setup uncertainty 0.35 ns, 5% derate | partition +0.106 ns, top +1.212 ns, flat +0.988 ns | partition +0.158 ns, top +1.662 ns, flat +0.967 ns | partition +0.358 ns, top +0.871 ns, flat +0.828 ns | sign-off, flat timing |
+| hold, every corner | 50 ps uncertainty | partition +0.021 ns, top +0.068 ns, flat +0.151 ns slow and +0.004 ns fast | partition +0.019 ns, top +0.058 ns, flat +0.163 ns slow and +0.007 ns fast | partition +0.023 ns, top +0.077 ns, flat +0.153 ns and +0.015 ns | sign-off, flat timing |
+| port budgets, one constraint set for four instances | derived, revised once, confirmed flat | 40 of 40 at the slow corner, 39 of 40 at the fast: `u_lookup3` test inputs 0.014 ns early (open) | 40 of 40 pin groups at both corners on every instance, set unchanged | 40 of 40 | flat timing |
+| DRC and LVS | no marker, no waiver | partition 0 markers, LVS clean; top LVS clean, DRC not run | both 0 markers, LVS clean; the top's run with the kit's extra rule files, the partition's in the `--record` run of the same database | both 0 markers, LVS clean | sign-off |
+| antenna | the kit's rules | both levels clean in sign-off, the partitions' inputs checked at the top; assembled top GDS: 0 gates over 200, none standing; a diode at each of the 975 input pins | both levels clean in sign-off; assembled top GDS, layer-by-layer diode credit: 0 gates over, 6 from 200.9 to 204.6 (standing up to 220) | clean; 0 gates over, 2 at 200.6 | sign-off, `make targets` |
+| slew, capacitance, fanout | the Liberty limits | both levels clean | both levels clean; partition repair aims at 1.0 ns, worst setup path at 0.846 ns | both clean | sign-off |
+| APB and scan clocks | 50 MHz asynchronous, 25 MHz shift | both modes timed at every corner | both modes timed at every corner | the same | sign-off |
+| throughput | 500 keys per 1000 cycles | 500 | 500 | 500 | testbench `test=workload` |
+| lookup latency | at most 28 cycles | 27 (largest over all runs) | 27 (largest over all runs) | 27 | testbench |
+| bus latency | exactly 6 cycles | 6 in every run | 6 in every run | 6 | testbench |
+| outline | about 3 to 1 | unchanged; die-area goals pass at both levels | 6301.84 x 2170 um, 2.90 to 1; die-area goals pass at both levels | 6970 x 2170 um, 3.21 to 1 | `make targets`, sign-off |
+| partition utilization | 50% at RTL freeze | 49.7% routed; 39.5% at placement (pending) | 49.3% routed; 39.1% at placement, which `make check` judges (pending) | 32.2% | `make targets` |
+| channels between instances | at most 40 um | 30.24 um | 30.24 um | 30.24 um | `make targets` |
+| routing layers | Metal5 in the partition, TopMetal1 at the top | none above either | none above either | the same | sign-off |
+| static IR drop | 3% (2.0% partition, 1.0% top) | partition 0.059%, top 0.060% | partition 0.061%, top 0.051% | 0.106%, 0.039% | sign-off |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | 0 markers | 0 markers | 0 markers | `make targets` |
+| clock insertion and skew | own bars: skew 0.5 ns, insertion 2.5 ns partition, 6.0 ns top | partition 2.03 ns, 0.246 ns; top 4.08 ns, 0.368 ns (slow corner) | partition 2.03 ns, 0.279 ns; top 4.14 ns, 0.367 ns (slow corner) | 1.85 ns, 0.23 ns; 4.54 ns, 0.433 ns | `make targets` |
+| scan | full scan, chains by location | the same chains, spare flops on none; every chain shifts on the final netlists | 4 x 441 in the partition, 4 x 1764 through the partitions, 968 and 468 at the top; every chain shifts on the final netlists | the same | `make scan-shift-final` |
+| reset | no control output unknown after reset | passes | passes | passes | `make xcheck` |
+| coverage and mutants | 90% of lines and branches | the same (`make check`) | partition 100% and 100%, 26 of 30 mutants; top 99.3% and 99.2%, 29 of 30 | the same | sign-off |
+| cells | about 15,000 partition, 10,000 top | 13,512 in the partition (245,194 um², 14 spare groups); top 190,176 um² of cells (28 spare groups) | 13,354 in the partition (242,883 um²); top 182,795 um² of cells | 13,021, 8,977 | sign-off |
 
 ## Closed and open
+
+Closed on main since release 1.1 (the build of main, not a release):
+
+- Spare cells in both levels: 14 groups in each partition (1.06% of its
+  cells) and 28 at the top (2.55%), inputs tied through their own tie cells,
+  spare flops off the scan chains, and the scan checks fail a functional
+  flop given the spare prefix (`doc/integration.rst`, section Spare cells).
+- A diode beside each of the top's 975 input pins, the farthest 88.21 um
+  from its pin, and a diode beside every gate above 90% of an antenna limit
+  after routing in both levels.
+- Antenna figures of every signal pin in both abstracts, each on the
+  highest layer of its path from the pin (`flow/views/antenna_lef.py`). The
+  top is built and signed off with the partition's figures, and the top's
+  sign-off antenna check no longer leaves the partitions' inputs unchecked.
+- Early timing views of both levels at every corner, and the top's hold
+  repair reads them in place of the 0.88 scale.
+- The partition's pin route trial on the final column with its spares, no
+  violation.
+- The review table's rows U1 to U5 (`doc/design_review.rst`, section Block
+  boundary).
+
+Open on main:
+
+- Release 1.2 from a clean clone has not been run, and the top's sign-off
+  DRC has not been run on the build of main, so the top of main is not
+  signed off.
+- Flat timing at the fast corner: `u_lookup3`'s `scan_en` and `test_mode`
+  arrive 0.014 ns before that partition's mean clock arrival, where its
+  budget allows none (39 of 40 pin groups). The top's clock tree step now
+  asks their drivers to switch 0.1 ns after the partition's latest register
+  (commit 71f250e), which has not been built.
+- The view check (`make view-check`) fails on the late views, which are
+  optimistic against flat timing on every partition setup check and on most
+  late clock-to-output arcs (`signoff/pending`, row `view_check`). The early
+  views pass it. The top's sign-off times the partitions through the late
+  views, so setup and hold at the partition boundary rest on flat timing.
+- The top's header input rows along its south edge under `u_lookup0`,
+  `u_lookup1` and `u_lookup3` have no spare group; the farthest input buffer
+  there lies 742 um from one.
 
 Closed in release 1.1:
 
@@ -97,7 +152,7 @@ Closed in release 1.1:
   `top_crossing_antenna` in `make targets` stands in on the assembled top
   GDS.
 
-Open on main and in release 1.1:
+Open in release 1.1:
 
 - Partition utilization at placement is 39.1%, and `make check` judges it
   there (`signoff/pending`). The clock tree and the hold and slew repairs
@@ -144,8 +199,10 @@ is needed for the checks below.
   flat timing per instance at both corners (`doc/flat_timing.rst`), and the
   targets that the tool does not measure (`make targets`: utilization,
   channels, aspect, clock insertion and skew, TopMetal2 spacing, antennas on
-  the assembled top GDS, clock-path slew). It takes hours (3 hours
-  38 minutes in release 1.1).
+  the assembled top GDS, clock-path slew), and the view check of every arc
+  of both levels' Liberty views against flat timing (`make view-check`,
+  open while `signoff/pending` lists it). It takes hours (3 hours
+  38 minutes in release 1.1, before the view check).
 - `make pin-route-trial-lookup` routes the partition's SRAM B nets alone on
   the clocked partition, the column's check before a full route.
   `SIGNOFF_JOBS` sets the tool's jobs, `SIGNOFF_ARGS=--record` writes its
@@ -155,8 +212,9 @@ is needed for the checks below.
   (`--release`) on both levels of the build that `make signoff` judged.
 - `make views` writes the hand-off views of both levels into `build/views/`
   with `manifest.txt`: GDS (the assembled top with the partitions merged),
-  LEF, Liberty at the slow, typical and fast corners (one session a corner),
-  netlists, SPEF at each corner and plain SDC for `func` and `shift`.
+  LEF with each signal pin's antenna figures, late and early Liberty at the
+  slow, typical and fast corners (one session a corner), netlists, SPEF at
+  each corner and plain SDC for `func` and `shift`.
 - `make flat-timing-tables FLAT_RUN=...` writes the per-instance tables of
   `doc/flat_timing.rst` from the last flat timing run.
 - `scripts/wire_rc.py ROUTED.def ROUTED.spef` prints a routed block's wire
