@@ -1,5 +1,3 @@
-# Early timing view of a level, written beside its late model from the same session.
-
 namespace eval early_model {
   variable tables {cell_rise cell_fall rise_transition fall_transition rise_constraint fall_constraint}
 }
