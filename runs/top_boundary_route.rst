@@ -169,6 +169,13 @@ the crossing check on the assembled layout finds no gate over the limit of
 
 ``make scan-shift-final`` passed on the final netlists (4 chains in the
 partition, 6 at the top, spare flops on none), and so did ``make xcheck``.
+The negative cases of flat timing, the targets (the pin diode case among
+them) and the view check (run with its output in a folder of its own) each
+failed on their planted fault, as they must::
+
+    flat-timing-negative: the result budget of 0.5 ns fails on every instance as expected
+    targets-negative: every check fails on its planted fault
+    view-check-negative: the optimistic clock-to-output and hold arcs fail, and a missing file stops the check
 
 Flat timing
 ===========
