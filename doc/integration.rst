@@ -779,19 +779,44 @@ Partition views and the top's hold repair
 =========================================
 
 The top is built with the partitions as macros, and its sign-off times them
-through their Liberty views. Each corner has two libraries of each level:
+through their Liberty views. Each corner has two libraries of each level.
+``write_timing_model`` gives the pins and arcs of both, and two generators of
+the project's own give every figure, in a session of one corner with the
+corner's extraction (12% more capacitance at the slow corner, 12% less at
+the fast one, as flat timing and sign-off take it), the constraints' derates
+and no driving cell on any port:
 
-- The late view (``pcl_lookup_slow.lib`` and so on), written by
-  ``write_timing_model``, gives every clock-to-output arc its maximum path
-  and carries the setup and hold checks from the maximum and minimum data
-  paths.
-- The early view (``pcl_lookup_slow_early.lib`` and so on), written by
-  ``flow/views/early_model.tcl`` in the same session setup, gives every
-  clock-to-output arc its minimum path, measured at each of the late view's
-  table points (clock pin slew and output load), and keeps the late view's
-  checks. ``write_timing_model`` ignores the session's derates and fixes
-  these arcs to the maximum path, so a second model with early derates is
-  the late one again, byte for byte, and cannot serve.
+- The late view (``pcl_lookup_slow.lib`` and so on, from
+  ``flow/views/late_model.tcl``) gives every clock-to-output arc its maximum
+  path at each load point of its table, with the clock at its pin switching
+  in 0.15 ns. Every setup and hold check is a table over the data input's
+  transition (0 to 2.5 ns): setup from the maximum data paths against the
+  capture clock's earliest arrival with a sharp clock, hold from the minimum
+  data paths against its latest arrival with the clock at 0.15 ns. Each
+  check is also measured halfway between its table points, and where the
+  requirement lies above the line between two points, both points are
+  raised by one and a half times the gap, so that the timer's linear
+  interpolation never asks for less than the design (the largest gap was
+  0.0065 ns). Each pin's capacitance is its net's pins and wire, the larger
+  over the two transitions. A check that no path bears is left out. The
+  clock pins carry ``max_transition : 0.15``, so that a timer flags a
+  slower clock.
+- The early view (``pcl_lookup_slow_early.lib`` and so on, from
+  ``flow/views/early_model.tcl``) keeps the late view's checks and gives
+  every clock-to-output arc its minimum path, with a sharp clock, and each
+  pin the smaller capacitance.
+
+``write_timing_model`` alone gave every arc the flow's nominal extraction,
+no derate and each check at a sharp input, which is one figure however
+slowly the top's net switches. Against flat timing that made every
+partition setup check optimistic by up to 0.99 ns at the slow corner: in
+``u_lookup0``, ``wr_macro[0]`` arrives with a 1.09 ns transition from a
+1.04 pF top net, which alone adds 0.41 ns to its first delay cell, and the
+nominal extraction and the missing derate took another 0.35 ns and 0.2 ns.
+Most of the late clock-to-output failures came from the next partition's
+optimistic setup check at the end of the same path (``scan_out`` into the
+next instance's ``scan_in``), since the check compares slacks through the
+pin.
 
 The top's hold repairs after the clock tree (``flow/top/cts.tcl``, section
 PARTITION HOLD) and in the ECO (``flow/top/eco.tcl``) read the partitions'
@@ -992,7 +1017,9 @@ uses.
        obstructions)
    * - ``pcl_top_slow.lib``, ``pcl_top_typ.lib``, ``pcl_top_fast.lib``
      - late timing model at each corner, each written in a session of its
-       own: maximum clock-to-output paths, setup and hold checks
+       own: maximum clock-to-output paths, setup and hold checks as tables
+       over the input's transition, for a clock that switches in at most
+       0.15 ns at its pin
    * - ``pcl_top_slow_early.lib``, ``pcl_top_typ_early.lib``,
        ``pcl_top_fast_early.lib``
      - early timing model at each corner: minimum clock-to-output paths at

@@ -87,7 +87,7 @@ $(LOOKUP_VIEWS_STAMP): | $(LOOKUP_PLACE_STAMP)
 LOOKUP_FINAL_VIEWS = $(LOOKUP_WORK)/final-views
 LOOKUP_FINAL_RESULTS = $(LOOKUP_WORK)/results/ihp-sg13g2/pcl_lookup/base
 LOOKUP_FINAL_VIEWS_STAMP := $(LOOKUP_STAMPS)/final-views-$(call content_hash,$(LOOKUP_ROUTE_INPUTS) flow/views/antenna_lef.py \
-  flow/views/early_model.tcl flow/views/early_lookup.tcl,$(LOOKUP_VERILOG))
+  flow/views/early_model.tcl flow/views/late_model.tcl flow/views/lookup_views.tcl,$(LOOKUP_VERILOG))
 
 .PHONY: final-views-lookup
 final-views-lookup: $(LOOKUP_FINAL_VIEWS_STAMP)
@@ -106,12 +106,17 @@ $(LOOKUP_FINAL_VIEWS_STAMP): | $(LOOKUP_ROUTE_STAMP)
 	# write_abstract_lef gives the pins no antenna figures, so they are traced from the routed database.
 	openroad -python -exit flow/views/antenna_lef.py $(LOOKUP_FINAL_RESULTS)/6_final.odb \
 	  $(LOOKUP_FINAL_VIEWS)/pcl_lookup.lef $(LOOKUP_FINAL_VIEWS)/pcl_lookup_antenna.txt
-	# The early views take each clock-to-output arc's minimum path, in one session a corner like the late ones.
-	for corner in fast typ slow; do \
-	  $(call LOOKUP_ORFS,run RUN_SCRIPT=flow/views/early_lookup.tcl RUN_LOG_NAME_STEM=early_model CORNERS=$$corner \
+	# The late and early views refill write_timing_model's arcs from the session's own timing, one session a corner,
+	# the three side by side, since each takes about a quarter of an hour.
+	pids=""; for corner in fast typ slow; do \
+	  $(call LOOKUP_ORFS,run RUN_SCRIPT=flow/views/lookup_views.tcl RUN_LOG_NAME_STEM=view_models CORNERS=$$corner \
 	    EARLY_RULES=$(VIEWS_RULES) RESULTS_DIR=$(abspath $(LOOKUP_FINAL_VIEWS)) \
-	    LOG_DIR=$(abspath $(LOOKUP_FINAL_VIEWS))/logs/$$corner) || exit 1; \
-	done
+	    LOG_DIR=$(abspath $(LOOKUP_FINAL_VIEWS))/logs/$$corner) > $(LOOKUP_FINAL_VIEWS)/logs/view_models_$$corner.txt 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	for corner in fast typ slow; do tail -n 6 $(LOOKUP_FINAL_VIEWS)/logs/view_models_$$corner.txt; done; \
+	test $$failed -eq 0
 	for view in pcl_lookup.lef pcl_lookup_fast.lib pcl_lookup_typ.lib pcl_lookup_slow.lib \
 	  pcl_lookup_fast_early.lib pcl_lookup_typ_early.lib pcl_lookup_slow_early.lib; do \
 	  test -s $(LOOKUP_FINAL_VIEWS)/$$view || { echo "missing view $$view"; exit 1; }; \

@@ -31,7 +31,8 @@ proc early_model::read_late {file} {
     } elseif {[regexp {^\s*capacitance\s*:\s*([-0-9.eE+]+)\s*;} $text -> value]} {
       set capacitance $value
     } elseif {[regexp {^\s*timing\(\)\s*\{} $text]} {
-      set arc [dict create pin $pin direction $direction capacitance $capacitance related "" type "" tables {}]
+      set arc [dict create pin $pin direction $direction capacitance $capacitance related "" type "" tables {} \
+        first $number last $number]
       set arc_depth $depth
     } elseif {[dict size $arc] && [regexp {^\s*related_pin\s*:\s*"([^"]+)"} $text -> related]} {
       dict set arc related $related
@@ -39,7 +40,7 @@ proc early_model::read_late {file} {
       dict set arc type $type
     } elseif {[dict size $arc] && [regexp {^\s*(\w+)\(([^)]*)\)\s*\{} $text -> name template]
               && [lsearch -exact $tables $name] >= 0} {
-      set table [dict create template $template index {} line -1]
+      set table [dict create template $template index {} line -1 start $number]
     } elseif {$table ne "" && [regexp {^\s*index_1\("([^"]*)"\)} $text -> values]} {
       dict set table index [lmap value [split $values ,] { string trim $value }]
     } elseif {$table ne "" && [regexp {^\s*index_2\(} $text]} {
@@ -52,6 +53,7 @@ proc early_model::read_late {file} {
 
     incr depth [expr {[regexp -all {\{} $text] - [regexp -all {\}} $text]}]
     if {[dict size $arc] && $depth <= $arc_depth} {
+      dict set arc last $number
       lappend arcs $arc
       set arc {}
     }
@@ -144,8 +146,91 @@ proc early_model::outside_load {index capacitance} {
   return [expr {max(0.0, $index - $capacitance)}]
 }
 
-proc early_model::write_early {late_file early_file library_name spef} {
-  lassign [read_late $late_file] lines arcs
+# The ports on which a clock is defined
+proc early_model::clock_ports {} {
+  set ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set port [get_ports -quiet [get_full_name $source]]
+      if {[llength $port] && [lsearch -exact $ports [get_full_name $port]] < 0} {
+        lappend ports [get_full_name $port]
+      }
+    }
+  }
+  if {![llength $ports]} {
+    error "no clock is defined on a port"
+  }
+  return $ports
+}
+
+# CAPACITANCES
+# A port's capacitance is its net's pins and wire as this session extracts them at its corner, the larger over the
+# transitions for the late view and the smaller for the early one. write_timing_model gives the figure of the
+# flow's nominal extraction, so at the slow corner the top's drivers saw 12% too little of the partition's wire.
+proc early_model::port_capacitance {port side} {
+  set term [[ord::get_db_block] findBTerm $port]
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+    error "port $port has no net in the database"
+  }
+  sta::redirect_string_begin
+  set failed [catch {report_net -digits 6 [[$term getNet] getName]} message]
+  set text [sta::redirect_string_end]
+  if {$failed} {
+    error "report_net of port $port: $message"
+  }
+  if {![regexp {Total capacitance: ([0-9.]+)(?:-([0-9.]+))?} $text -> low high]} {
+    error "report_net of port $port gives no total capacitance: '$text'"
+  }
+  if {$high eq ""} {
+    set high $low
+  }
+  return [expr {$side eq "max" ? $high : $low}]
+}
+
+# Every signal pin's capacitance line refilled, and the arcs' own copies of it. Supply pins keep theirs.
+proc early_model::fill_capacitances {file lines arcs side} {
+  set block [ord::get_db_block]
+  set capacitances {}
+  set count 0
+  foreach number [lsearch -all -regexp $lines {^\s*pin\("[^"]+"\)\s*\{}] {
+    regexp {pin\("([^"]+)"\)} [lindex $lines $number] -> port
+    set term [$block findBTerm $port]
+    if {$term eq "NULL"} {
+      error "$file: pin $port is no port of the database"
+    }
+    if {[$term getSigType] in {POWER GROUND}} continue
+    set line ""
+    for {set next [expr {$number + 1}]} {$next <= $number + 5} {incr next} {
+      if {[regexp {^(\s*capacitance\s*:\s*)[-0-9.eE+]+(\s*;.*)$} [lindex $lines $next] -> head tail]} {
+        set line $next
+        break
+      }
+    }
+    if {$line eq ""} {
+      error "$file: pin $port has no capacitance line"
+    }
+    set value [port_capacitance $port $side]
+    lset lines $line [format "%s%.6f%s" $head $value $tail]
+    dict set capacitances $port $value
+    incr count
+  }
+  set filled {}
+  foreach arc $arcs {
+    if {[dict exists $capacitances [dict get $arc pin]]} {
+      dict set arc capacitance [dict get $capacitances [dict get $arc pin]]
+    }
+    lappend filled $arc
+  }
+  puts [format "early_model: %d pin capacitances from the %s extraction, %s over the transitions" $count \
+    [expr {$side eq "max" ? "late" : "early"}] [expr {$side eq "max" ? "largest" : "smallest"}]]
+  return [list $lines $filled]
+}
+
+# OUTPUT TABLES
+# Each clock-to-output arc's delay and slew tables refilled from the paths of one side (min or max), measured at
+# every load point of the tables. Returns the lines, the number of tables changed and the smallest and largest
+# difference from the file's own delays.
+proc early_model::fill_outputs {late_file lines arcs side spef} {
   set arcs [path_arcs $late_file $arcs]
   set points [llength [dict get [lindex [dict get [lindex $arcs 0] tables] 1] index]]
   foreach arc $arcs {
@@ -175,7 +260,7 @@ proc early_model::write_early {late_file early_file library_name spef} {
     foreach arc $arcs {
       set port [dict get $arc pin]
       set edge [expr {[dict get $arc type] eq "rising_edge" ? "rise" : "fall"}]
-      dict set measured $port,[dict get $arc related],$step [port_times $port [dict get $arc related] $edge]
+      dict set measured $port,[dict get $arc related],$step [port_times $port [dict get $arc related] $edge $side]
     }
   }
 
@@ -227,6 +312,24 @@ proc early_model::write_early {late_file early_file library_name spef} {
       }
     }
   }
+  # The sweep's loads go, so that what is measured next sees the outputs unloaded.
+  foreach arc $arcs {
+    set_load -pin_load 0.0 [get_ports [dict get $arc pin]]
+  }
+  read_spef $spef
+  return [list $lines [dict size $changed] [llength $arcs] $points $lowest $highest]
+}
+
+# The early view: the late file with each clock-to-output arc's minimum paths, from a clock with no slew at its
+# port, where its tree is fastest.
+proc early_model::write_early {late_file early_file library_name spef} {
+  lassign [read_late $late_file] lines arcs
+  set_input_transition 0.0 [get_ports [clock_ports]]
+  foreach port [all_outputs] {
+    set_load -pin_load 0.0 $port
+  }
+  lassign [fill_capacitances $late_file $lines $arcs min] lines arcs
+  lassign [fill_outputs $late_file $lines $arcs min $spef] lines changed count points lowest highest
 
   # LIBRARY
   if {![regsub {^library \(([^)]*)\)} [lindex $lines 0] "library ($library_name)" first]} {
@@ -236,7 +339,6 @@ proc early_model::write_early {late_file early_file library_name spef} {
   set handle [open $early_file w]
   puts -nonewline $handle [join $lines \n]
   close $handle
-  puts [format "early_model: %d arcs, %d tables, %d points each, written to %s" [llength $arcs] [dict size $changed] \
-    $points $early_file]
+  puts [format "early_model: %d arcs, %d tables, %d points each, written to %s" $count $changed $points $early_file]
   puts [format "early_model: late less early from %.3f ns (%s %s) to %.3f ns (%s %s)" {*}$lowest {*}$highest]
 }

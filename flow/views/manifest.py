@@ -33,7 +33,7 @@ made = {
     "pcl_lookup.lef": (f"{places['pcl_lookup_views']}/pcl_lookup.lef", views_run),
 }
 for corner in ("slow", "typ", "fast"):
-    made[f"pcl_top_{corner}.lib"] = ("write_timing_model", f"make views, {corner} session")
+    made[f"pcl_top_{corner}.lib"] = ("write_timing_model's arcs, flow/views/late_model.tcl", f"make views, {corner} session")
     made[f"pcl_top_{corner}_early.lib"] = ("flow/views/early_model.tcl", f"make views, {corner} session")
     made[f"pcl_lookup_{corner}.lib"] = (f"{places['pcl_lookup_views']}/pcl_lookup_{corner}.lib, library renamed", views_run)
     made[f"pcl_lookup_{corner}_early.lib"] = (f"{places['pcl_lookup_views']}/pcl_lookup_{corner}_early.lib", views_run)
@@ -50,9 +50,10 @@ if git("status", "--porcelain", "--untracked-files=no"):
 lines = [
     "# Hand-off views of pcl_top and pcl_lookup, written by make views (flow/views/manifest.py).",
     f"# commit {commit}",
-    "# LEVEL_CORNER.lib gives the setup and hold checks and the late (maximum path) clock-to-output delays, for",
-    "# setup. LEVEL_CORNER_early.lib gives the same checks and the early (minimum path) clock-to-output delays, for",
-    "# hold, and is read as the minimum library of its corner.",
+    "# LEVEL_CORNER.lib gives the setup and hold checks, as tables over the input's transition, and the late",
+    "# (maximum path) clock-to-output delays, for setup, with derates and the corner's extraction, for a clock",
+    "# transition at the clock pins of at most 0.15 ns. LEVEL_CORNER_early.lib gives the same checks and the early",
+    "# (minimum path) clock-to-output delays, for hold, and is read as the minimum library of its corner.",
     "# file  bytes  sha1  source  run",
 ]
 for name in sorted(made):

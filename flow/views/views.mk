@@ -58,12 +58,15 @@ views-run:
 	  VIEWS_ODB=$(VIEWS_LOOKUP_RESULTS)/6_final.odb VIEWS_LIBS="$(call views_lookup_libs,$(corner))" \
 	  $(VIEWS_OPENROAD) flow/views/write_views.tcl > $(VIEWS_OUT)/logs/pcl_lookup_$(corner).log 2>&1 \
 	  || { tail -n 20 $(VIEWS_OUT)/logs/pcl_lookup_$(corner).log; exit 1; };)
-	$(foreach corner,$(VIEWS_CORNERS), \
+	# The top's corners run side by side, since each takes about half an hour.
+	pids=""; $(foreach corner,$(VIEWS_CORNERS), \
 	  VIEWS_LEVEL=pcl_top VIEWS_CORNER=$(corner) VIEWS_OUT=$(VIEWS_OUT) VIEWS_RULES=$(VIEWS_RULES) VIEWS_MODEL=1 \
 	  VIEWS_ODB=$(VIEWS_TOP_RESULTS)/6_final.odb VIEWS_LIBS="$(call views_top_libs,$(corner))" VIEWS_SDC=flow/top/func.sdc \
 	  VIEWS_MIN_LIBS=$(VIEWS_LOOKUP_VIEWS)/pcl_lookup_$(corner)_early.lib \
-	  $(VIEWS_OPENROAD) flow/views/write_views.tcl > $(VIEWS_OUT)/logs/pcl_top_$(corner).log 2>&1 \
-	  || { tail -n 20 $(VIEWS_OUT)/logs/pcl_top_$(corner).log; exit 1; };)
+	  $(VIEWS_OPENROAD) flow/views/write_views.tcl > $(VIEWS_OUT)/logs/pcl_top_$(corner).log 2>&1 & pids="$$pids $$!";) \
+	failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
+	$(foreach corner,$(VIEWS_CORNERS),tail -n 6 $(VIEWS_OUT)/logs/pcl_top_$(corner).log;) \
+	test $$failed -eq 0
 	# Both abstracts get their pins' antenna figures from the databases that they describe.
 	openroad -python -exit flow/views/antenna_lef.py $(VIEWS_TOP_RESULTS)/6_final.odb $(VIEWS_OUT)/pcl_top.lef \
 	  $(VIEWS_OUT)/logs/pcl_top_antenna.txt

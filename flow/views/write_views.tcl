@@ -29,19 +29,20 @@ if {$::env(VIEWS_MODEL) eq "0"} {
 
 # TIMING MODEL
 # write_timing_model counts an input's driving cell into every arc, and the integrator's timer adds its own
-# driver again, so the model is written without the constraint's driving cells.
+# driver again, so the model is written without the constraint's driving cells. Its library gives the pins and
+# arcs and stays in the log folder; the late view refills their figures from this session's timing, derates and
+# extraction included, and the early view its clock-to-output arcs from the minimum paths.
 rename set_driving_cell project_set_driving_cell
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE func
 source $::env(VIEWS_SDC)
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
+set model $out/logs/${level}_${corner}_model.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $model
 
-# EARLY MODEL
-# write_timing_model gives each clock-to-output arc its maximum path whatever the derates, so a second model
-# with early derates is the late one again. The early view is measured from the minimum paths instead.
-source [file join [file dirname [info script]] early_model.tcl]
+source [file join [file dirname [info script]] late_model.tcl]
+late_model::write_late $model $out/${level}_$corner.lib ${level}_$corner $out/${level}_$corner.spef
 early_model::write_early $out/${level}_$corner.lib $out/${level}_${corner}_early.lib ${level}_${corner}_early \
   $out/${level}_$corner.spef
 

@@ -314,30 +314,34 @@ if {$step eq "top"} {
 
   set late_rows [view_rows $late_view]
   set early_rows [view_rows $early_view]
+  # The late view gives a pin the larger capacitance over the transitions and the early view the smaller. Each
+  # side is swept with its own view's figure, so that the flat net's load is the table's point less that figure.
   set outputs {}
-  foreach row [concat $late_rows $early_rows] {
-    if {[dict get $row type] in {rising_edge falling_edge}} {
-      dict set outputs [dict get $row pin] [list [dict get $row index] [dict get $row capacitance]]
+  foreach view {late early} rows [list $late_rows $early_rows] {
+    foreach row $rows {
+      if {[dict get $row type] in {rising_edge falling_edge}} {
+        dict set outputs $view [dict get $row pin] [list [dict get $row index] [dict get $row capacitance]]
+      }
     }
   }
-  set points [llength [lindex [dict values $outputs] 0 0]]
+  set points [llength [lindex [dict values [dict get $outputs late]] 0 0]]
 
   # SWEEP
   # The extraction is read again after each step's loads, since a port load set after it replaces as much wire.
   set measured {}
-  for {set point 0} {$point < $points} {incr point} {
-    dict for {port axis} $outputs {
-      lassign $axis index capacitance
-      set_load -pin_load [expr {max(0.0, [lindex $index $point] - $capacitance)}] [get_ports $port]
-    }
-    read_parasitics
-    sta::find_timing
-    foreach row $late_rows {
-      dict with row {
-        if {$type ni {rising_edge falling_edge}} continue
-        if {[lindex $index $point] < $capacitance} continue
-        set edge [expr {$type eq "rising_edge" ? "rise" : "fall"}]
-        foreach side {max min} {
+  foreach view {late early} side {max min} rows [list $late_rows $early_rows] {
+    for {set point 0} {$point < $points} {incr point} {
+      dict for {port axis} [dict get $outputs $view] {
+        lassign $axis index capacitance
+        set_load -pin_load [expr {max(0.0, [lindex $index $point] - $capacitance)}] [get_ports $port]
+      }
+      read_parasitics
+      sta::find_timing
+      foreach row $rows {
+        dict with row {
+          if {$type ni {rising_edge falling_edge}} continue
+          if {[lindex $index $point] < $capacitance} continue
+          set edge [expr {$type eq "rising_edge" ? "rise" : "fall"}]
           if {[dict exists $measured $pin,$related,$side,$point]} continue
           if {[catch {early_model::port_times $pin $related $edge $side} times]} {
             set times ""
@@ -355,9 +359,10 @@ if {$step eq "top"} {
   read_parasitics
   sta::find_requireds
 
-  # A check's requirement as write_timing_model takes it: the data delay from the port to the register, the
-  # register's own setup or hold time and the capture clock's latency, without the clock's uncertainty, which
-  # the integrator adds itself. Path delay bounds between the clocks are no register checks and are left out.
+  # A check's requirement as the views take it: the data delay from the port to the register, the register's own
+  # setup or hold time and the capture clock's latency, without the clock's uncertainty, which the integrator
+  # adds itself. A bound set by set_max_delay or set_min_delay to a register of the related clock counts as the
+  # check that it replaces (rst_n and presetn).
   proc port_requirement {port related transition side} {
     set clocks {}
     foreach clock [all_clocks] {
@@ -368,9 +373,11 @@ if {$step eq "top"} {
       }
     }
     set found ""
-    foreach end [find_timing_paths -from [get_ports $port] -${transition}_from [get_ports $port] -path_delay $side \
+    foreach end [find_timing_paths -${transition}_from [get_ports $port] -path_delay $side \
         -group_path_count 100000 -endpoint_path_count 1] {
-      if {![$end is_check] || [$end is_path_delay] || [get_name [get_property $end endpoint_clock]] ni $clocks} continue
+      if {![$end is_check] && ![$end is_path_delay]} continue
+      set clock [get_property $end endpoint_clock]
+      if {$clock in {"" NULL} || [get_name $clock] ni $clocks} continue
       set start [get_property [lindex [get_property $end points] 0] arrival]
       set data [expr {[sta::time_sta_ui [$end data_arrival_time]] - $start}]
       set margin [sta::time_sta_ui [$end margin]]
