@@ -1,5 +1,4 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [info script]] late_model.tcl]
 
 # The partition's late and early views, from the session that generate_abstract opens for the same corner: the
@@ -7,6 +6,19 @@ source [file join [file dirname [info script]] late_model.tcl]
 # write_timing_model's, which gives the pins and arcs; it is kept in the log folder, and the late view takes its
 # place.
 set corner $::env(CORNERS)
+
+# The kit's libraries, which flat timing and sign-off read, and not the flow platform's older copy of the
+# standard cells (revision 0.1.3 against 0.1.4, with 1,929 table rows that differ at the slow corner)
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cell_view [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_view [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+foreach library [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_$sram_view.lib] {
+  if {![file isfile $library]} {
+    error "missing library $library"
+  }
+  log_cmd read_liberty $library
+}
 log_cmd read_db {*}[hier_options] $::env(RESULTS_DIR)/6_final.odb
 
 # The constraints' driving cells are left out. A buffer on the clock port would put its own delay into every
