@@ -226,6 +226,17 @@ proc early_model::fill_capacitances {file lines arcs side} {
   return [list $lines $filled]
 }
 
+# The lines as a library of another name
+proc early_model::write_library {source lines library_name file} {
+  if {![regsub {^library \(([^)]*)\)} [lindex $lines 0] "library ($library_name)" first]} {
+    error "$source: the first line is no library group"
+  }
+  lset lines 0 $first
+  set handle [open $file w]
+  puts -nonewline $handle [join $lines \n]
+  close $handle
+}
+
 # OUTPUT TABLES
 # Each clock-to-output arc's delay and slew tables refilled from the paths of one side (min or max), measured at
 # every load point of the tables. Returns the lines, the number of tables changed and the smallest and largest
@@ -331,14 +342,7 @@ proc early_model::write_early {late_file early_file library_name spef} {
   lassign [fill_capacitances $late_file $lines $arcs min] lines arcs
   lassign [fill_outputs $late_file $lines $arcs min $spef] lines changed count points lowest highest
 
-  # LIBRARY
-  if {![regsub {^library \(([^)]*)\)} [lindex $lines 0] "library ($library_name)" first]} {
-    error "$late_file: the first line is no library group"
-  }
-  lset lines 0 $first
-  set handle [open $early_file w]
-  puts -nonewline $handle [join $lines \n]
-  close $handle
+  write_library $late_file $lines $library_name $early_file
   puts [format "early_model: %d arcs, %d tables, %d points each, written to %s" $count $changed $points $early_file]
   puts [format "early_model: late less early from %.3f ns (%s %s) to %.3f ns (%s %s)" {*}$lowest {*}$highest]
 }

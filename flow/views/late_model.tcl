@@ -206,13 +206,7 @@ proc late_model::write_late {model_file late_file library_name spef} {
   set group [list "  lu_table_template($template) \{" "    variable_1 : constrained_pin_transition;" \
     "    index_1(\"$index\");" "  \}"]
   set lines [linsert $lines $first_template {*}$group]
-  if {![regsub {^library \(([^)]*)\)} [lindex $lines 0] "library ($library_name)" first]} {
-    error "$model_file: the first line is no library group"
-  }
-  lset lines 0 $first
-  set handle [open $late_file w]
-  puts -nonewline $handle [join $lines \n]
-  close $handle
+  early_model::write_library $model_file $lines $library_name $late_file
   puts [format "late_model: largest gap between a table's line and its midpoint %.4f ns (%s)" {*}$largest_gap]
   puts [format "late_model: %d check arcs over %d input transitions, %d without a path dropped%s, written to %s" \
     [expr {[llength $checks] - [llength $dropped]}] [llength $transitions] [llength $dropped] \

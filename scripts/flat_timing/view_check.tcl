@@ -4,7 +4,7 @@ set out $::env(VIEW_CHECK_OUT)
 file mkdir $out
 set instances {u_lookup0 u_lookup1 u_lookup2 u_lookup3}
 set clock clk
-source flow/views/early_model.tcl
+source flow/views/late_model.tcl
 
 # Each path search between clk and pclk would warn again that the clocks have no common period.
 suppress_msg 1010
@@ -359,36 +359,10 @@ if {$step eq "top"} {
   read_parasitics
   sta::find_requireds
 
-  # A check's requirement as the views take it: the data delay from the port to the register, the register's own
-  # setup or hold time and the capture clock's latency, without the clock's uncertainty, which the integrator
-  # adds itself. A bound set by set_max_delay or set_min_delay to a register of the related clock counts as the
-  # check that it replaces (rst_n and presetn).
-  proc port_requirement {port related transition side} {
-    set clocks {}
-    foreach clock [all_clocks] {
-      foreach source [get_property $clock sources] {
-        if {[get_full_name $source] eq $related} {
-          lappend clocks [get_name $clock]
-        }
-      }
-    }
-    set found ""
-    foreach end [find_timing_paths -${transition}_from [get_ports $port] -path_delay $side \
-        -group_path_count 100000 -endpoint_path_count 1] {
-      if {![$end is_check] && ![$end is_path_delay]} continue
-      set clock [get_property $end endpoint_clock]
-      if {$clock in {"" NULL} || [get_name $clock] ni $clocks} continue
-      set start [get_property [lindex [get_property $end points] 0] arrival]
-      set data [expr {[sta::time_sta_ui [$end data_arrival_time]] - $start}]
-      set margin [sta::time_sta_ui [$end margin]]
-      set latency [sta::time_sta_ui [$end target_clk_delay]]
-      set requirement [expr {$side eq "max" ? $data + $margin - $latency : $latency + $margin - $data}]
-      if {$found eq "" || $requirement > $found} {
-        set found $requirement
-      }
-    }
-    return $found
-  }
+  # A check's requirement is measured as the late view's generator measures it (late_model::requirement): the
+  # data delay from the port to the register, the register's own check and the capture clock's arrival, without
+  # the clock's uncertainty, with a set_max_delay or set_min_delay bound counted as the check that it replaces.
+  # Here it runs on the flat design, the generator on the top with the partitions' views.
 
   line "View check of pcl_top at the $corner corner, views against flat timing in the functional mode"
   line ""
@@ -431,7 +405,7 @@ if {$step eq "top"} {
           }
         } else {
           set side [row_side $type $view]
-          set flat [port_requirement $pin $related $transition $side]
+          set flat [late_model::requirement $pin $related $transition $side]
           if {$flat eq ""} {
             set status NOPATH
           } else {
