@@ -828,28 +828,34 @@ partitions' arcs as well.
 The sign-off tool reads one library per corner, the late one, so it times
 hold at the partition boundary with the late clock-to-output figures. Hold
 there is proved by flat timing on the netlists (``make flat-timing``, the
-flat timing note):
+flat timing note). In the release run of release 1.2:
 
 ========================  =============  ========  ========
 figure, worst of four     bound          slow, ns  fast, ns
 ========================  =============  ========  ========
-flat setup, whole design  at least 0     +0.988    +2.664
+flat setup, whole design  at least 0     +0.988    +2.660
 flat hold, whole design   at least 0     +0.151    +0.004
-result outputs, earliest  at least -0.5  +0.085    +0.010
-bus inputs, earliest      at least -0.2  -0.012    -0.068
-bus outputs, earliest     at least 0     +0.415    +0.285
-test inputs, earliest     at least 0     +0.369    -0.014
-pin groups within budget  all 40         40        39
+result outputs, earliest  at least -0.5  +0.047    -0.004
+bus inputs, earliest      at least -0.2  +0.033    -0.062
+bus outputs, earliest     at least 0     +0.352    +0.258
+test inputs, earliest     at least 0     +0.595    +0.183
+pin groups within budget  all 40         40        40
 ========================  =============  ========  ========
 
-The one group that misses is the test inputs of ``u_lookup3`` at the fast
-corner (``scan_en`` and ``test_mode``), which arrive 0.014 ns before that
-partition's mean clock arrival. The clock tree step gave them no delay cell,
-since their drivers switched 0.068 ns after the partition's latest register
-on its estimate, and that margin was lost once routed. Hold is met there
-(+0.004 ns is the whole design's worst, inside ``u_lookup1``, from
-``u_key_builder.g_group[5].bytes_q[62]`` to the scan input of
-``u_key_builder.hdr_ready``).
+The smallest margin is hold at the fast corner, +0.004 ns inside
+``u_lookup1``, from ``u_key_builder.g_group[5].bytes_q[62]`` to the scan
+input of ``u_key_builder.hdr_ready``. The top's clock tree step asks the
+drivers of each partition's test inputs to switch 0.1 ns after the
+partition's latest register on its own estimate, since that estimate ran
+0.08 ns late against flat timing on an earlier build.
+
+Release 1.2's views are ``write_timing_model``'s late views with the early
+views above. The late views described at the head of this section are
+main's, after release 1.2. Main's build with them rebuilt the top, whose
+flat timing meets 40 of 40 pin groups at the fast corner and 39 of 40 at the
+slow one: ``u_lookup3``'s ``hdr_ready`` output uses 5.150 ns of its 5.0 ns
+budget there, behind the top's ``sg13g2_buf_1`` port buffer of
+``hdr3_ready``, which drives 0.117 pF.
 
 View check
 ----------
@@ -863,43 +869,44 @@ one. The partition's views are timed in place on the top's netlist and
 extraction, and the top's views against the flat top at their table points.
 Its tables are ``build/flat-timing/view-check/view-check-CORNER-LEVEL.txt``.
 
-The check fails on this build, on the late views and on the checks that
-both views share. Worst margin by arc type over every pin and instance, with
-a negative margin an optimistic view:
+On the build of main after release 1.2 the check passes every table at
+both corners. Worst margin by arc type over every pin and instance, with a
+negative margin an optimistic view (from ``scripts/flat_timing/view_summary.py``
+on that run's tables, ``runs/view_models.rst``):
 
-==========  ======  =====  ==========================  ====  ======  =============
-level       corner  view   arc                         arcs  failed  worst (ns)
-==========  ======  =====  ==========================  ====  ======  =============
-pcl_lookup  slow    late   clock to output             630   584     -0.716
-pcl_lookup  slow    early  clock to output             630   0       +0.090
-pcl_lookup  slow    both   setup check                 1080  1080    -0.990
-pcl_lookup  slow    both   hold check                  1078  4       -0.084
-pcl_lookup  fast    late   clock to output             630   584     -0.248
-pcl_lookup  fast    early  clock to output             630   0       +0.001
-pcl_lookup  fast    both   setup check                 1080  1080    -0.330
-pcl_lookup  fast    both   hold check                  1078  411     -0.103
-pcl_top     slow    late   clock to output             744   744     -0.319
-pcl_top     slow    early  clock to output             744   2       -0.004
-pcl_top     slow    both   setup check                 1942  1942    -1.721
-pcl_top     slow    both   hold check                  1942  1503    -0.297
-pcl_top     fast    late   clock to output             744   744     -0.154
-pcl_top     fast    early  clock to output             744   2       -0.002
-pcl_top     fast    both   setup check                 1942  1942    -0.564
-pcl_top     fast    both   hold check                  1942  1923    -0.169
-==========  ======  =====  ==========================  ====  ======  =============
+==========  ======  =====  ===============  ====  ======  ==========
+level       corner  view   arc              arcs  failed  worst (ns)
+==========  ======  =====  ===============  ====  ======  ==========
+pcl_lookup  slow    late   clock to output  630   0       +0.158
+pcl_lookup  slow    early  clock to output  630   0       +0.116
+pcl_lookup  slow    both   hold check       1078  0       +0.030
+pcl_lookup  slow    both   setup check      1080  0       +0.021
+pcl_lookup  fast    late   clock to output  630   0       +0.085
+pcl_lookup  fast    early  clock to output  630   0       +0.049
+pcl_lookup  fast    both   hold check       1078  0       +0.031
+pcl_lookup  fast    both   setup check      1080  0       +0.004
+pcl_top     slow    late   clock to output  744   0       +0.071
+pcl_top     slow    early  clock to output  744   0       -0.000
+pcl_top     slow    both   hold check       1942  0       +0.071
+pcl_top     slow    both   setup check      1946  0       +0.000
+pcl_top     fast    late   clock to output  744   0       +0.042
+pcl_top     fast    early  clock to output  744   0       -0.000
+pcl_top     fast    both   hold check       1942  0       +0.042
+pcl_top     fast    both   setup check      1946  0       +0.000
+==========  ======  =====  ===============  ====  ======  ==========
 
-The early clock-to-output figures hold against flat timing, the top's
-``scan_out[4]`` aside by 0.004 ns at the slow corner and 0.002 ns at the
-fast one. The late figures and the checks that
-``write_timing_model`` writes are optimistic, and the cause has not been
-found. The views give no derate, and the partition's late view is taken
-with the partition's own clock pin drive, but neither accounts for a
-setup check up to 1.7 ns short. The failure stands in ``signoff/pending``
-(row ``view_check``), and ``make signoff`` treats the view check as open
-while that row stands. Setup and hold at the partition boundary are proved
-by flat timing, not by the views. A chip that times the block from its views
-should add the margins above, or time it flat from its netlists and
-parasitics.
+The early clock-to-output figures of the top meet flat timing to within the
+check's tolerance of 0.0001 ns, and the top's setup checks equal it, since
+both measure the same paths outside the partitions.
+
+Release 1.2's views are ``write_timing_model``'s late views and fail the
+check (slow corner: 1,666 optimistic arcs in the partition's table and
+4,173 in the top's, with 8 check arcs of ``rst_n`` and ``presetn`` without a
+flat path; fast corner: 2,073 and 4,611), by up to 0.99 ns on the
+partition's setup checks. That failure stands in release 1.2's
+``signoff/pending`` (row ``view_check``). A chip that times release 1.2
+from its views should time the partitions' boundary flat from the netlists
+and parasitics, as flat timing does, or use main's views.
 
 
 Spare cells
@@ -976,21 +983,26 @@ leave spare flops out by their name and fail if a flop with that name has
 What was not checked
 ====================
 
-- The top's DRC has not been run on the build of main. Release 1.1's top
-  passed the kit's DRC deck with its extra rule files. The partition of main
-  passes it with no marker (partition sign-off). The chip's own DRC must
-  still cover the block's edges against the chip's wiring.
-- Release 1.2 has not been built from a clean clone.
-- The pending list (``signoff/pending``) carries ``lookup_utilization``, the
-  partition's utilization at placement, where ``make check`` judges it,
-  and ``view_check``, the view check's failures on the late views (see
+- The tool ran the partition's DRC in release 1.2 without the kit's extra
+  rule files, as it does in a release of over 10,000 cells, and checked
+  density on neither level. The partition's flow passed the extra rule files
+  on the boundary build. The chip's own DRC must still cover the block's
+  edges against the chip's wiring.
+- The top of main after release 1.2, rebuilt with the new late views, has
+  not been through the DRC deck and misses one flat timing budget (see
   Partition views and the top's hold repair).
+- The pending list (``signoff/pending``) carries ``lookup_utilization``, the
+  partition's utilization at placement, where ``make check`` judges it. In
+  release 1.2 it also carries ``view_check``, the view check's failures on
+  ``write_timing_model``'s late views.
 - The top's LVS treats the partitions and the SRAMs as black boxes. The
   partition passes its own LVS in the partition sign-off.
 - The static IR drop only, with ideal supplies on every strap (see Power).
-- Timing in a scan capture mode, and timing of the partitions' early paths
-  other than by flat timing and the early views at the slow and fast
-  corners. The typical corner's early views are written but not checked.
+- Timing in a scan capture mode. The typical corner's views are written
+  but not checked against flat timing.
+- The clock tree insertion figures of the views (``min_clock_tree_path``
+  and ``max_clock_tree_path``) are ``write_timing_model``'s, from the flow's
+  nominal extraction, and the view check does not compare them.
 - Per-interface slack and the clock pin capacitance, which were not
   extracted for these notes.
 

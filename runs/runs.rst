@@ -27,7 +27,12 @@ placements give the placement check's figures and the global router's
 overflow, and its routes and the top's route on it give sign-off's figures.
 The boundary rows add spare cells, pin diodes and early views. The top's
 second boundary route gives sign-off's figures from a run without the DRC
-deck, which was not run on it.
+deck, which was not run on it. Release 1.2 (commit 0bf430b, from a clean
+clone) adds the top's test-input margin of the clock tree step, and its DRC
+column counts the kit's extra rules at the top but not in the partition.
+The top's views build is main after release 1.2, rebuilt with the late
+views of ``flow/views/late_model.tcl``, with sign-off's figures from a run
+without the DRC deck.
 
 ===================  ==========  =========  ========  ========  =======  ========  =======  ============================
 run                  level       stage      WNS (ns)  TNS (ns)  hold     overflow  DRC      standard-cell area
@@ -77,6 +82,9 @@ boundary route 2     pcl_lookup  5_route    n/a       n/a       n/a      0      
 boundary route 3     pcl_lookup  6_final    +0.106    0         +0.021   0         0        245,194 um² (sign-off)
 top boundary 1       pcl_top     5_route    n/a       n/a       n/a      0         10       stopped in detailed route, shorts
 top boundary 2       pcl_top     ECO        +1.212    0         +0.068   0         not run  190,176 um² (sign-off)
+lookup release 1.2   pcl_lookup  6_final    +0.106    0         +0.021   0         0        245,194 um² (sign-off)
+top release 1.2      pcl_top     ECO        +1.070    0         +0.068   0         0        190,135 um² (sign-off)
+top views build      pcl_top     ECO        +1.091    0         +0.063   0         not run  190,381 um² (sign-off)
 ===================  ==========  =========  ========  ========  =======  ========  =======  ============================
 
 Records: ``trial_synthesis.rst``, ``lookup_trial_place.rst``,
@@ -88,7 +96,8 @@ partition's fourth route), ``signoff_lookup.rst``, ``signoff_top_second.rst``,
 ``signoff_top.rst``, ``signoff_top_eco.rst``, ``signoff_top_fourth.rst``, ``signoff_top_fifth.rst``,
 ``signoff_sixth.rst``, ``signoff_fill.rst``, ``release_1_0.rst``, ``bench_rtl.rst`` (the testbench's first run on the RTL),
 ``lookup_upright_place.rst``, ``lookup_upright_route.rst``, ``top_upright_route.rst``, ``release_1_1.rst``,
-``lookup_boundary_route.rst`` and ``top_boundary_route.rst``. Pictures:
+``lookup_boundary_route.rst``, ``top_boundary_route.rst``, ``release_1_2.rst`` and
+``view_models.rst``. Pictures:
 ``pcl_lookup_place.png``, ``pcl_top_place.png``, ``pcl_lookup_route.png`` (fourth
 route), ``pcl_top_route.png``, ``pcl_top_fourth_route.png``, ``pcl_top_fifth_route.png``
 and ``pcl_top_sixth_route.png``, and for the second outline
