@@ -13,63 +13,62 @@ own clock and the outer stages of the packet-buffer write bus.
 The specification is `doc/specification.rst`, the ports and registers are
 in `doc/interface.rst`, and chip integration reads `doc/integration.rst`.
 
-![pcl_top on the second outline, after its ECO](runs/pcl_top_upright_route.png)
+![pcl_top of the boundary build, after its ECO](runs/pcl_top_boundary_route.png)
 
 ## Status
 
-Release 1.1 is commit e8841b3, the partition's second outline. SRAM B is
-turned upright (R270) with its pins facing a 92.18 um column, and the write
-bus runs in a band in the south of each partition, over SRAM C and through
-the rows under B. The partition is 1503.36 x 1360.80 um and the die
-6301.84 x 2170 um. The RTL and the testbench are unchanged from release 1.0.
-
-Release 1.1 was built and judged from a clean clone (`runs/release_1_1.rst`).
-`make signoff` with the release bars gives SIGNOFF PASS on the partition and
-on the top after its ECO, with the locked limits and the locked testbench,
-and every own check passes: flat timing meets setup and hold and all 40 pin
-groups at both corners on every instance with the one partition constraint
-set of release 1.0, and `make targets` passes with the routed partition at
-49.3% utilization. The design is signed off as a whole. The release build's
-databases are the same as those of the earlier build of commit 239d34d,
-whose run records give the details.
-
-Main after release 1.1 works on the block's boundary for chip integration,
-toward release 1.2, which has not been run yet. Both levels now carry spare
-cells, a diode stands beside every top input pin, both abstracts carry the
-antenna figures of every signal pin, and each corner's views gain an early
+Release 1.2 is commit 0bf430b, the block's boundary for chip integration. A
+diode stands beside each of the top's 975 input pins, both abstracts carry
+every signal pin's antenna figures, each corner's views have an early
 library, which the top's hold repair reads in place of the 0.88 scale on the
-partitions' early delays. The RTL, the testbench, the partition's constraint
-set and both outlines are unchanged. The build of main gives SIGNOFF PASS on
-the partition (`runs/lookup_boundary_route.rst`). The top passes every check
-of the sign-off tool that was run, with the DRC deck left out, since it
-takes over two hours and was not run on this build
-(`runs/top_boundary_route.rst`). `make targets` passes, the crossing antenna
-check at the limit of 200 with nothing standing included. Flat timing meets
-setup and hold at both corners, and 39 of 40 pin groups at the fast corner:
-`u_lookup3`'s test inputs arrive 0.014 ns early, which commit 71f250e
-addresses in the top's clock tree step, not yet built.
+partitions' early delays, and both levels carry spare cells. The RTL, the
+testbench, the partition's constraint set and both outlines are those of
+release 1.1.
 
-Release 1.0 is commit 884bcf2, on the first outline (1670.40 x 1360.80 um),
-built and judged from a clean clone (`runs/release_1_0.rst`). It stays
-buildable from that commit. Its partition utilization was 32.2%, so it was
-not signed off as a whole.
+Release 1.2 was built and judged from a clean clone (`runs/release_1_2.rst`).
+`make signoff` with the release bars gives SIGNOFF PASS on both levels with
+the locked limits and the locked testbench, the top's DRC with the kit's
+extra rule files included. Flat timing meets setup and hold and all 40 pin
+groups at both corners on every instance, `make targets` passes with the
+crossing antenna check at the limit of 200 and nothing standing, and the
+scan shift of the final netlists, the four-state reset simulation and the
+views pass. The view check of release 1.2 fails on its late views, as
+`signoff/pending` lists (row `view_check`), so that one item is open in the
+release.
+
+Main after release 1.2 (commits e5dfb17 to ad15150) writes the late views
+from each corner's own timing (`flow/views/late_model.tcl`,
+`runs/view_models.rst`): maximum clock-to-output paths, setup and hold
+checks as tables over the input's transition, the derates and the corner's
+extraction. On the build of main every table of the view check passes at
+both corners. That build's top was rebuilt with the new views; its flat
+timing meets setup and hold at both corners and 40 of 40 pin groups at the
+fast corner, but 39 of 40 at the slow one: `u_lookup3`'s `hdr_ready` output
+uses 5.150 ns of its 5.0 ns budget, since the top's port buffer of
+`hdr3_ready` is an `sg13g2_buf_1` driving 0.117 pF. Main is not a release.
+
+Release 1.1 is commit e8841b3, the partition's second outline (SRAM B
+upright, write bus in the south band, partition 1503.36 x 1360.80 um, die
+6301.84 x 2170 um), signed off as a whole from a clean clone
+(`runs/release_1_1.rst`). Release 1.0 is commit 884bcf2, on the first
+outline, whose partition utilization of 32.2% kept it from being signed off
+as a whole (`runs/release_1_0.rst`). Each release stays buildable from its
+commit.
 
 ## Targets and results
 
-The column for main comes from the build of main with the flow of commit
-b585203 (`runs/lookup_boundary_route.rst`, `runs/top_boundary_route.rst`),
-which is not a release and whose top sign-off ran without its DRC deck.
-Commit 71f250e later changed the top's clock tree step, and that change has
-not been built. The release 1.1 column comes from the release run of commit
-e8841b3 on the second outline (`runs/release_1_1.rst`), and the release 1.0
-column from the release run of commit 884bcf2.
+The release 1.2 column comes from the release run of commit 0bf430b
+(`runs/release_1_2.rst`), the release 1.1 column from that of commit e8841b3
+on the second outline (`runs/release_1_1.rst`), and the release 1.0 column
+from that of commit 884bcf2. Main's build after release 1.2 is described
+under Status and in `runs/view_models.rst`.
 
-| target | specification | main, boundary build (flow of b585203) | release 1.1, second outline | release 1.0 | run |
+| target | specification | release 1.2 | release 1.1, second outline | release 1.0 | run |
 |---|---|---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 87.5 MHz, setup uncertainty 0.35 ns, 5% derate | partition +0.106 ns, top +1.212 ns, flat +0.988 ns | partition +0.158 ns, top +1.662 ns, flat +0.967 ns | partition +0.358 ns, top +0.871 ns, flat +0.828 ns | sign-off, flat timing |
+| core clock, slow corner (1.08 V, 125 C) | 87.5 MHz, setup uncertainty 0.35 ns, 5% derate | partition +0.106 ns, top +1.070 ns, flat +0.988 ns | partition +0.158 ns, top +1.662 ns, flat +0.967 ns | partition +0.358 ns, top +0.871 ns, flat +0.828 ns | sign-off, flat timing |
 | hold, every corner | 50 ps uncertainty | partition +0.021 ns, top +0.068 ns, flat +0.151 ns slow and +0.004 ns fast | partition +0.019 ns, top +0.058 ns, flat +0.163 ns slow and +0.007 ns fast | partition +0.023 ns, top +0.077 ns, flat +0.153 ns and +0.015 ns | sign-off, flat timing |
-| port budgets, one constraint set for four instances | derived, revised once, confirmed flat | 40 of 40 at the slow corner, 39 of 40 at the fast: `u_lookup3` test inputs 0.014 ns early (open) | 40 of 40 pin groups at both corners on every instance, set unchanged | 40 of 40 | flat timing |
-| DRC and LVS | no marker, no waiver | partition 0 markers, LVS clean; top LVS clean, DRC not run | both 0 markers, LVS clean; the top's run with the kit's extra rule files, the partition's in the `--record` run of the same database | both 0 markers, LVS clean | sign-off |
+| port budgets, one constraint set for four instances | derived, revised once, confirmed flat | 40 of 40 pin groups at both corners on every instance, set unchanged | 40 of 40 pin groups at both corners on every instance, set unchanged | 40 of 40 | flat timing |
+| DRC and LVS | no marker, no waiver | both 0 markers, LVS clean; the top's run with the kit's extra rule files, the partition's without them (the tool's rule for a release of over 10,000 cells) | both 0 markers, LVS clean; the top's run with the kit's extra rule files, the partition's in the `--record` run of the same database | both 0 markers, LVS clean | sign-off |
 | antenna | the kit's rules | both levels clean in sign-off, the partitions' inputs checked at the top; assembled top GDS: 0 gates over 200, none standing; a diode at each of the 975 input pins | both levels clean in sign-off; assembled top GDS, layer-by-layer diode credit: 0 gates over, 6 from 200.9 to 204.6 (standing up to 220) | clean; 0 gates over, 2 at 200.6 | sign-off, `make targets` |
 | slew, capacitance, fanout | the Liberty limits | both levels clean | both levels clean; partition repair aims at 1.0 ns, worst setup path at 0.846 ns | both clean | sign-off |
 | APB and scan clocks | 50 MHz asynchronous, 25 MHz shift | both modes timed at every corner | both modes timed at every corner | the same | sign-off |
@@ -82,52 +81,76 @@ column from the release run of commit 884bcf2.
 | routing layers | Metal5 in the partition, TopMetal1 at the top | none above either | none above either | the same | sign-off |
 | static IR drop | 3% (2.0% partition, 1.0% top) | partition 0.059%, top 0.060% | partition 0.061%, top 0.051% | 0.106%, 0.039% | sign-off |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide, over 50 um | 0 markers | 0 markers | 0 markers | `make targets` |
-| clock insertion and skew | own bars: skew 0.5 ns, insertion 2.5 ns partition, 6.0 ns top | partition 2.03 ns, 0.246 ns; top 4.08 ns, 0.368 ns (slow corner) | partition 2.03 ns, 0.279 ns; top 4.14 ns, 0.367 ns (slow corner) | 1.85 ns, 0.23 ns; 4.54 ns, 0.433 ns | `make targets` |
+| clock insertion and skew | own bars: skew 0.5 ns, insertion 2.5 ns partition, 6.0 ns top | partition 2.03 ns, 0.246 ns; top 4.08 ns, 0.365 ns (slow corner) | partition 2.03 ns, 0.279 ns; top 4.14 ns, 0.367 ns (slow corner) | 1.85 ns, 0.23 ns; 4.54 ns, 0.433 ns | `make targets` |
 | scan | full scan, chains by location | the same chains, spare flops on none; every chain shifts on the final netlists | 4 x 441 in the partition, 4 x 1764 through the partitions, 968 and 468 at the top; every chain shifts on the final netlists | the same | `make scan-shift-final` |
 | reset | no control output unknown after reset | passes | passes | passes | `make xcheck` |
-| coverage and mutants | 90% of lines and branches | the same (`make check`) | partition 100% and 100%, 26 of 30 mutants; top 99.3% and 99.2%, 29 of 30 | the same | sign-off |
-| cells | about 15,000 partition, 10,000 top | 13,512 in the partition (245,194 um², 14 spare groups); top 190,176 um² of cells (28 spare groups) | 13,354 in the partition (242,883 um²); top 182,795 um² of cells | 13,021, 8,977 | sign-off |
+| coverage and mutants | 90% of lines and branches | the same (sign-off) | partition 100% and 100%, 26 of 30 mutants; top 99.3% and 99.2%, 29 of 30 | the same | sign-off |
+| cells | about 15,000 partition, 10,000 top | 13,512 in the partition (245,194 um², 14 spare groups); top 190,135 um² of cells (28 spare groups) | 13,354 in the partition (242,883 um²); top 182,795 um² of cells | 13,021, 8,977 | sign-off |
 
 ## Closed and open
 
-Closed on main since release 1.1 (the build of main, not a release):
+Closed on main after release 1.2 (the build of main, not a release):
 
+- The late views of both levels come from each corner's own timing, with
+  the derates, the corner's extraction and check tables over the input's
+  transition (`flow/views/late_model.tcl`, `runs/view_models.rst`). The
+  view check passes every table at both corners on the build of main, so
+  its row in `signoff/pending` is gone.
+
+Open on main:
+
+- The top of main was rebuilt with the new views. Its flat timing misses
+  one of 40 pin groups at the slow corner: `u_lookup3`'s `hdr_ready` uses
+  5.150 ns of its 5.0 ns budget, behind the top's `sg13g2_buf_1` port buffer
+  of `hdr3_ready` (0.117 pF). That top has not been through the DRC deck,
+  and is not signed off.
+- The top's header input rows along its south edge under `u_lookup0`,
+  `u_lookup1` and `u_lookup3` have no spare group; the farthest input buffer
+  there lies 742 um from one.
+- Partition utilization at placement is 39.5%, and `make check` judges it
+  there (`signoff/pending`). The routed partition reaches 49.7%.
+
+Closed in release 1.2:
+
+- Release 1.2 from a clean clone: `make check`, `make signoff` with the
+  release bars and `make views` (`runs/release_1_2.rst`).
 - Spare cells in both levels: 14 groups in each partition (1.06% of its
   cells) and 28 at the top (2.55%), inputs tied through their own tie cells,
   spare flops off the scan chains, and the scan checks fail a functional
   flop given the spare prefix (`doc/integration.rst`, section Spare cells).
 - A diode beside each of the top's 975 input pins, the farthest 88.21 um
-  from its pin, and a diode beside every gate above 90% of an antenna limit
-  after routing in both levels.
+  from its pin, and a diode beside every gate above
+  90% of an antenna limit after routing in both levels.
 - Antenna figures of every signal pin in both abstracts, each on the
   highest layer of its path from the pin (`flow/views/antenna_lef.py`). The
   top is built and signed off with the partition's figures, and the top's
   sign-off antenna check no longer leaves the partitions' inputs unchecked.
 - Early timing views of both levels at every corner, and the top's hold
   repair reads them in place of the 0.88 scale.
-- The partition's pin route trial on the final column with its spares, no
-  violation.
+- Flat timing meets all 40 pin groups at the fast corner again: the top's
+  clock tree step asks each partition's test inputs to switch 0.1 ns after
+  its latest register (commit 71f250e), and `u_lookup3`'s now arrive
+  0.477 ns after its mean clock arrival.
 - The review table's rows U1 to U5 (`doc/design_review.rst`, section Block
   boundary).
 
-Open on main:
+Open in release 1.2:
 
-- Release 1.2 from a clean clone has not been run, and the top's sign-off
-  DRC has not been run on the build of main, so the top of main is not
-  signed off.
-- Flat timing at the fast corner: `u_lookup3`'s `scan_en` and `test_mode`
-  arrive 0.014 ns before that partition's mean clock arrival, where its
-  budget allows none (39 of 40 pin groups). The top's clock tree step now
-  asks their drivers to switch 0.1 ns after the partition's latest register
-  (commit 71f250e), which has not been built.
-- The view check (`make view-check`) fails on the late views, which are
-  optimistic against flat timing on every partition setup check and on most
-  late clock-to-output arcs (`signoff/pending`, row `view_check`). The early
-  views pass it. The top's sign-off times the partitions through the late
-  views, so setup and hold at the partition boundary rest on flat timing.
-- The top's header input rows along its south edge under `u_lookup0`,
-  `u_lookup1` and `u_lookup3` have no spare group; the farthest input buffer
-  there lies 742 um from one.
+- The view check fails on the late views that `write_timing_model` writes,
+  which are optimistic against flat timing on every partition setup check
+  (by up to 0.99 ns) and on most late clock-to-output arcs
+  (`signoff/pending`, row `view_check`). The early views pass. Setup and
+  hold at the partition boundary are proved by flat timing. Main has the fix.
+- The tool ran the partition's DRC without the kit's extra rule files and
+  checked density on neither level (its notes).
+- Partition utilization at placement is 39.5% (`signoff/pending`); routed
+  49.7%.
+- The top's header input rows along its south edge have no spare group
+  (742 um from the farthest input buffer to one).
+- The smallest margin is flat hold at the fast corner, +0.004 ns inside
+  `u_lookup1`.
+- Mutant survivors that no port can show: 4 of the partition's 30, and at
+  the top one of 30 and one of the 20 control mutants (`runs/bench_rtl.rst`).
 
 Closed in release 1.1:
 
@@ -201,13 +224,13 @@ is needed for the checks below.
   channels, aspect, clock insertion and skew, TopMetal2 spacing, antennas on
   the assembled top GDS, clock-path slew), and the view check of every arc
   of both levels' Liberty views against flat timing (`make view-check`,
-  open while `signoff/pending` lists it). It takes hours (3 hours
-  38 minutes in release 1.1, before the view check).
+  open while `signoff/pending` lists it). It takes hours (4 hours
+  14 minutes in release 1.2, with other work on the machine).
 - `make pin-route-trial-lookup` routes the partition's SRAM B nets alone on
   the clocked partition, the column's check before a full route.
   `SIGNOFF_JOBS` sets the tool's jobs, `SIGNOFF_ARGS=--record` writes its
   figures to `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the
-  release bars, as releases 1.0 and 1.1 did.
+  release bars, as releases 1.0, 1.1 and 1.2 did.
 - `make release-signoff` runs the sign-off tool with its release bars
   (`--release`) on both levels of the build that `make signoff` judged.
 - `make views` writes the hand-off views of both levels into `build/views/`
