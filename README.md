@@ -40,10 +40,10 @@ Main after release 1.2 (commits e5dfb17 to ad15150) writes the late views
 from each corner's own timing (`flow/views/late_model.tcl`,
 `runs/view_models.rst`): maximum clock-to-output paths, setup and hold
 checks as tables over the input's transition, the derates and the corner's
-extraction. On the build of main every table of the view check passes at
-both corners. That build's top was rebuilt with the new views; its flat
-timing meets setup and hold at both corners and 40 of 40 pin groups at the
-fast corner, but 39 of 40 at the slow one: `u_lookup3`'s `hdr_ready` output
+extraction. On the build of main (commit ad15150) every table of the view
+check passes at both corners. That build's top was rebuilt with the new
+views; its flat timing meets setup and hold at both corners and 40 of 40
+pin groups at the fast corner, but 39 of 40 at the slow one: `u_lookup3`'s `hdr_ready` output
 uses 5.150 ns of its 5.0 ns budget, since the top's port buffer of
 `hdr3_ready` is an `sg13g2_buf_1` driving 0.117 pF. Main is not a release.
 
