@@ -297,6 +297,10 @@ pointer, or starts at a test control. Each is bounded by one core period
 with no hold check (``flow/top/func.sdc``, section CLOCK CROSSINGS). Each clock pin drives two
 ``sg13g2_buf_16`` inputs and its wire. The pin capacitance was not measured.
 
+``pclk`` may stop between transfers, and the lag of ``STATUS``, ``LOST`` and
+``ACTIVE`` counts its edges. ``clk`` may stop while no header beat, key or
+result is in flight, and commands pushed meanwhile wait in the FIFO.
+
 The block's tree is deep, because the core tree reaches the bus strips, 2.9 mm
 west and 3.3 mm east of the pin, and is balanced against the partitions' own
 trees. The insertion delay at the block's registers is therefore large and
@@ -539,11 +543,14 @@ reset                          minimum
 ``rst_n`` alone                16 ``clk`` cycles low
 ``presetn`` alone              8 ``pclk`` cycles low
 both                           low together for 16 ``clk`` and 8 ``pclk`` cycles
-release to next assertion      16 cycles of the same clock
+release of either reset        16 cycles of the released reset's clock before
+                               the next assertion of either
 =============================  ====================================================
 
 Any overlap of the two resets counts as both resets and must meet the third
-row. A shorter overlap can be taken as both resets on one side only.
+row. A shorter overlap can be taken as both resets on one side only. At
+power-up both resets must be low together for the minimum of both. Only that
+clears ``ACTIVE`` and ``LOST``.
 
 A reset of one domain alone (the specification, section What each reset
 does):
@@ -560,10 +567,14 @@ does):
 - Both together also clear ``bank_sel`` (bank 0 active for every tenant),
   both FIFO pointers and ``LOST``. Table contents are kept.
 
-Software recovers by reading how far ``LOST`` advanced and pushing that many
-of its last commands again. The write bus passes every word through any
-reset. In ``test_mode`` the synchronizers are bypassed and the two reset pins
-drive the clears directly, so they must stay high during scan shift.
+Discarded commands are the last ones pushed before the reset. After a reset,
+software pushes nothing new until ``STATUS`` shows the core side out of reset
+and the FIFO empty. It then reads how far ``LOST`` has advanced and pushes
+that many of its last commands again.
+
+The write bus passes every word through any reset. In ``test_mode`` the
+synchronizers are bypassed and the two reset pins drive the clears directly,
+so they must stay high during scan shift.
 
 The top sign-off times both pins into their synchronizers as inputs of
 their clock (see Port timing), and its crossings check lists both as

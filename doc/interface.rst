@@ -184,9 +184,10 @@ For instance ``i`` the local phase is ``(global phase - 2i) mod 8``.
 ``lk_valid``, ``lk_id_a``, ``lk_id_b``, ``lk_tenant``, ``lk_bank``, ``lk_tag``, ``lk_error``
     Registered at the end of offset 13. ``lk_valid`` is high for one cycle in
     launch + 14 (global phase ``(2i+6) mod 8``). The other ``lk_`` outputs
-    hold until the next ``lk_valid``. The top builds the final-table address
-    from these ports in that same cycle, so the path from the ``lk_``
-    registers to the macro pins is a port budget of both levels.
+    hold until the next ``lk_valid``. A partition reset clears them to 0.
+    The top builds the final-table address from these ports in that same
+    cycle, so the path from the ``lk_`` registers to the macro pins is a
+    port budget of both levels.
 
 
 APB registers
@@ -198,8 +199,10 @@ its first access cycle, and ``apb_pready`` rises in the second, together with
 takes effect at the end of the first access cycle. ``apb_pready`` stays low
 while the APB block is in reset and in the first cycle after its reset
 synchronizer releases it, so a transfer that meets the end of a reset waits
-and is then performed. With ``test_mode`` at 1 the synchronizer is bypassed,
-and the block is in reset exactly while ``presetn`` is low.
+and is then performed. It is decided in the second cycle after the
+synchronizer releases the block, and ``apb_pready`` rises in the third.
+With ``test_mode`` at 1 the synchronizer is bypassed, and the block is in
+reset exactly while ``presetn`` is low.
 
 ========  =============  ======  =====  ==================================================
 address   name           access  reset  content
@@ -216,8 +219,9 @@ Any other address, including an unaligned one, reads 0 and answers
 ``apb_pslverr``. Writes to ``STATUS``, ``LOST`` and ``ACTIVE`` are ignored
 without an error. Bits not listed read 0. ``CMD_DATA0`` and ``CMD_DATA1`` are
 cleared by the APB reset. ``LOST`` and ``bank_sel`` are cleared only when both
-resets are asserted together. No transfer may be made while ``presetn`` is
-low.
+resets are asserted together. At power-up both resets must be low together
+for the minimum of both. Only that clears ``ACTIVE`` and ``LOST``. No
+transfer may be made while ``presetn`` is low.
 
 ========  ===================================================================
 STATUS    content
@@ -305,11 +309,16 @@ Where requests meet
      - Every queued command is discarded and counted, including one that the
        engine had started. A partition write may then have reached some
        instances only, in the shadow bank.
-   * - Recovery after either reset
-     - Discarded commands are always the last ones pushed. Software reads
-       how far ``LOST`` has advanced and pushes that many of its last
-       commands again. Writes and swaps can be repeated safely because a
-       swap carries its target bank.
+   * - Recovery after a reset
+     - Discarded commands are the last ones pushed before the reset. After a
+       reset, software pushes nothing new until ``STATUS`` shows the core side
+       out of reset and the FIFO empty. It then reads how far ``LOST`` has
+       advanced and pushes that many of its last commands again. Writes and
+       swaps can be repeated safely because a swap carries its target bank.
+       Both resets are applied only together with a reset of the software
+       that programs the block. After them, software rebuilds each tenant's
+       tables in the shadow bank and swaps before it relies on that tenant's
+       lookups.
    * - A header beat in the first cycle after a reset
      - ``hdr_ready`` is 0 in that cycle, so the beat is not taken and the
        parser holds it. It is taken in the next cycle. A beat without

@@ -89,7 +89,8 @@ Frame schedule
 
 We schedule every table access on a global frame of 8 cycles, counted by
 ``phase`` (0 to 7) in ``pcl_frame``. The counter runs freely from the release
-of the core reset. Instance ``i`` launches keys in global phase ``2i``. The
+of the core reset. It is 0 in the first cycle in which ``core_rst_n`` is
+high. Instance ``i`` launches keys in global phase ``2i``. The
 four instances share one netlist, so the top gives each its own
 ``frame_start``, a one-cycle pulse in global phase ``(2i-1) mod 8`` (7, 1, 3, 5
 for instances 0 to 3). The instance's local phase is 0 in the cycle after
@@ -330,10 +331,12 @@ Ordering rules
 - Write frames are at least 8 frames apart, so a rebuild costs each instance
   at most one launch slot in eight.
 
-A rebuild of one tenant writes its 24 partition tables (384 words) in about
-24,600 cycles (0.28 ms). Its 32 final and 64 action words take about 1,000
-cycles more, set by the APB writes that stage each command. Software writes every word of the rebuild first and then pushes the
-swap. A swap pushed before the rebuild is complete makes a partly written
+A rebuild of one tenant writes its 24 partition tables (384 words). While
+the next partition write waits in the FIFO, its write frame follows the
+previous one by exactly 8 frames, so the 384 words take 24,576 cycles
+(0.28 ms). Its 32 final and 64 action words take at least 1,512 cycles more,
+since each word needs three APB transfers of 60 ns. Software writes every
+word of the rebuild first and then pushes the swap. A swap pushed before the rebuild is complete makes a partly written
 bank active, and the hardware cannot detect this.
 
 
@@ -389,8 +392,9 @@ Clock gating and scan
 Resets
 ======
 
-There are two resets, ``rst_n`` for the core and ``presetn`` for APB. Both are
-asserted and released synchronously.
+There are two resets, ``rst_n`` for the core and ``presetn`` for APB. Both
+pins are asynchronous. Inside, each is asserted and released synchronously
+to its own clock.
 
 - ``rst_n`` passes two flops in ``clk`` (``pcl_reset_sync`` in the top) and
   becomes ``core_rst_n``, the asynchronous clear of the top's core registers
@@ -473,8 +477,9 @@ reset                          minimum                         covers
                                                                cycles
 both                           both low together for 16        own synchronizer, the other reset's
                                ``clk`` and 8 ``pclk`` cycles   synchronizer and the pointer synchronizers
-release to next assertion      16 cycles of the same clock     the release must pass every synchronizer
-                                                               and be seen by the other domain
+release of either reset        16 cycles of the released       the release must pass every synchronizer
+                               reset's clock before the next   and be seen by the other domain
+                               assertion of either
 =============================  ==============================  ==========================================
 
 The figures are derived as follows.
