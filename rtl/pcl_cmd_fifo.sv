@@ -132,8 +132,8 @@ module pcl_cmd_fifo (
   assign read_index = 2'(gray_to_binary(read_gray));
   assign not_empty = (read_gray != write_gray_sync);
 
-  // Entries are read in the APB clock domain. An entry is stable from the
-  // time its write pointer arrives here until the read pointer passes it.
+  // Entries are read in the core clock. An entry is stable from the time
+  // its write pointer arrives here until the read pointer passes it.
   assign head_data = entry[read_index];
   assign head_valid = core_rst_n & not_empty & ~flush;
 
