@@ -43,9 +43,11 @@ checks as tables over the input's transition, the derates and the corner's
 extraction. On the build of main (commit ad15150) every table of the view
 check passes at both corners. That build's top was rebuilt with the new
 views; its flat timing meets setup and hold at both corners and 40 of 40
-pin groups at the fast corner, but 39 of 40 at the slow one: `u_lookup3`'s `hdr_ready` output
-uses 5.150 ns of its 5.0 ns budget, since the top's port buffer of
-`hdr3_ready` is an `sg13g2_buf_1` driving 0.117 pF. Main is not a release.
+pin groups at the fast corner, but 39 of 40 at the slow one: `u_lookup3`'s
+`hdr_ready` output uses 5.150 ns of its 5.0 ns budget, since the top's port
+buffer of `hdr3_ready` is an `sg13g2_buf_1` driving 0.117 pF. The commits
+after ad15150 change documents and one RTL comment, so main's figures are
+still those of the ad15150 build. Main is not a release.
 
 Release 1.1 is commit e8841b3, the partition's second outline (SRAM B
 upright, write bus in the south band, partition 1503.36 x 1360.80 um, die
@@ -96,6 +98,16 @@ Closed on main after release 1.2 (the build of main, not a release):
   transition (`flow/views/late_model.tcl`, `runs/view_models.rst`). The
   view check passes every table at both corners on the build of main, so
   its row in `signoff/pending` is gone.
+- The documents state the reset rules that software and chip integration
+  need: recovery after a reset pushes nothing new until `STATUS` shows the
+  core side out of reset and the FIFO empty, power-up holds both resets low
+  together, the gap between resets runs from the release of either to the
+  next assertion of either, and the reset pins are asynchronous. They also
+  give the frame phase after a core reset, the `lk_` outputs and a waiting
+  APB transfer across a reset, the rebuild time (24,576 cycles for the
+  partition tables and at least 1,512 more for the top's), and when each
+  clock may stop. The command FIFO's comment names the core clock as the
+  entries' reader.
 
 Open on main:
 
@@ -151,6 +163,10 @@ Open in release 1.2:
   `u_lookup1`.
 - Mutant survivors that no port can show: 4 of the partition's 30, and at
   the top one of 30 and one of the 20 control mutants (`runs/bench_rtl.rst`).
+- The documents' recovery rule after a reset loses a command once software
+  pushes anything after the release, the need to hold both resets low
+  together at power-up is not stated, and ten smaller points of the reset,
+  rebuild and clock rules are missing or wrong. Main corrects them.
 
 Closed in release 1.1:
 
