@@ -331,13 +331,13 @@ Ordering rules
 - Write frames are at least 8 frames apart, so a rebuild costs each instance
   at most one launch slot in eight.
 
-A rebuild of one tenant writes its 24 partition tables (384 words). While
-the next partition write waits in the FIFO, its write frame follows the
-previous one by exactly 8 frames, so the 384 words take 24,576 cycles
-(0.28 ms). Its 32 final and 64 action words take at least 1,512 cycles more,
-since each word needs three APB transfers of 60 ns. Software writes every
-word of the rebuild first and then pushes the swap. A swap pushed before the rebuild is complete makes a partly written
-bank active, and the hardware cannot detect this.
+A rebuild of one tenant writes its 24 partition tables (384 words). While the
+next partition write waits in the FIFO, its write frame follows the previous
+one by exactly 8 frames, so the 384 words take 24,576 cycles (0.28 ms). Its 32
+final and 64 action words take at least 1,512 cycles more, since each word
+needs three APB transfers of 60 ns. Software writes every word of the rebuild
+first and then pushes the swap. A swap pushed before the rebuild is complete
+makes a partly written bank active, and the hardware cannot detect this.
 
 
 Clocks and modes
